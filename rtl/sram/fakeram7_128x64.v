@@ -1,0 +1,20 @@
+module fakeram7_128x64 (
+  input             clk,
+  input             ce_in,
+  input             we_in,
+  input      [6:0]  addr_in,
+  input      [63:0] wd_in,
+  output reg [63:0] rd_out
+);
+
+  reg [63:0] mem [0:127];
+
+  always @(posedge clk)
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      else
+        rd_out <= mem[addr_in];
+    end
+
+endmodule
