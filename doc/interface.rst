@@ -211,10 +211,12 @@ Reset
 registered on entry and distributed through three register levels, so the
 logic leaves reset in the fourth cycle after ``rst_n`` rises. A 128-cycle
 tap initialization follows, which writes identity taps (``Hxx = Hyy = 16384``,
-cross-polar taps zero) to all four tap memories. ``bin_ready``,
-``td_ready`` and ``ebin_ready`` are low from the first cycle in which
-``rst_n`` is sampled low until the initialization has ended; the first
-transfer can be accepted 132 cycles after ``rst_n`` is first sampled high.
+cross-polar taps zero) to all four tap memories. ``rst_n`` is sampled
+at the end of each cycle. When it is low in cycle ``c``, ``bin_ready``,
+``td_ready`` and ``ebin_ready`` are low from cycle ``c + 1`` until the
+initialization has ended, and a transfer in cycle ``c`` itself is still
+accepted. When ``rst_n`` is first high in cycle ``h``, the first transfer can
+be accepted in cycle ``h + 132``.
 ``eq_valid``, ``err_valid`` and ``sym_valid`` are low from the second cycle
 of reset until new data leave.
 
@@ -272,9 +274,9 @@ of a slot with ``bin_cfg`` high. Its response is the 64-bit value
 
 A tap write writes the 64-bit tap word ``{TAP_STAGE, data}`` (cross-polar
 tap in the upper half, direct tap in the lower half) to the bin's word in
-both copies of the lane. It is done only while ``CONTROL.freeze`` is 1 and no
-update step has been issued in the 16 cycles before its slot; otherwise it is
-refused and changes nothing. A tap read returns one half of the filter
+both copies of the lane. It is done only while ``CONTROL.freeze`` is 1 and
+its slot is accepted at least 16 cycles after the slot that issued the last
+update step. Otherwise it is refused and changes nothing. A tap read returns one half of the filter
 copy's word.
 
 Tap word layout in both copies of lane X: bits 15:0 ``Hxx`` in-phase, 31:16
