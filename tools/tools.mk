@@ -1,0 +1,39 @@
+SYNTH := gatesyn
+ROUTER := laypnr
+SIMULATOR := poppy
+EQUIV := eqcheck
+
+# the router runs openroad scripts, and the stock flow finds it by this name
+OPENROAD_EXE := $(shell command -v $(ROUTER))
+
+PNR = $(ROUTER) -no_init -no_splash -exit -threads $(THREADS)
+SIM_RUN = $(SIMULATOR) sim
+EQUIV_RUN = $(EQUIV) --config
+
+# synthesis
+SYNTH_EFFORT := high
+
+# leak_price prices an slvt cell above its lvt twin, which keeps slvt well under the third that is allowed.
+# latency 0 because port budgets count from the mean clock arrival at the registers, not from the clock port.
+SYNTH_FIGURES := leak_price 0.15 latency 0
+SYNTH_VERSION = $(shell $(SYNTH) --version)
+
+# an sdc line that synthesis cannot run is only a warning (SDC-002), so the log is searched for it
+define synthesize
+	SYNTH_TOP=$(TOP) \
+	SYNTH_DIR=$(SYNTH_DIR) \
+	SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" \
+	SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_RESET=$(RESET_PORT) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_FIGURES="$(SYNTH_FIGURES)" \
+	SYNTH_RTL="$(SYNTH_RTL_FILES)" \
+	SYNTH_INCLUDES="$(RTL_INCLUDES)" \
+	SYNTH_SDC=$(SDC_FUNC) \
+	SYNTH_SDC_DIR=$(SDC_HELPER_DIR) \
+	$(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	! grep -E 'SDC-[0-9]+' $(SYNTH_DIR)/synth.log
+	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+endef
