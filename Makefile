@@ -1,0 +1,99 @@
+TOP := fde
+THREADS := 4
+BUILD_DIR := build/$(TOP)
+STAMP_DIR := $(BUILD_DIR)/stamps
+
+# design sources
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_INCLUDES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))' 2>/dev/null)
+RESET_PORT := rst_n
+
+# the srams are timed from their liberty, so their simulation models stay out of synthesis
+MACROS := fakeregfile_128x64 fakeram7_128x64 fakeregfile_64x64
+MACRO_MODELS := $(addprefix rtl/sram/,$(addsuffix .v,$(MACROS)))
+SYNTH_RTL_FILES = $(filter-out $(MACRO_MODELS),$(RTL_FILES))
+
+# constraints
+SDC_FUNC := constraints/fde_func.sdc
+SDC_SHIFT := constraints/fde_shift.sdc
+SDC_HELPER_DIR := /opt/signoff
+
+# kit
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LIBS_LVT_SS := \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz
+LIBS_SLVT_SS := \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz
+MACRO_LIBS := $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACROS)))
+
+# synthesis
+SYNTH_DIR := $(BUILD_DIR)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_LIBS := $(LIBS_LVT_SS) $(LIBS_SLVT_SS) $(MACRO_LIBS)
+
+# layout results that the physical flow writes
+FINAL_DIR := $(BUILD_DIR)/final
+FINAL_DEF := $(FINAL_DIR)/$(TOP).def
+FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
+
+# flops without a scan twin, latches, delay cells and the weakest gates
+DONT_USE := DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL* HB* *xp33_ASAP7*
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+-include flow/flow.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all synth synth-checks early signoff-design signoff clean-synth FORCE
+
+all: synth
+
+FORCE:
+
+# a stamp is rewritten only when the content of its inputs changes, so later stages follow content, not dates
+define update_stamp
+	@mkdir -p $(@D)
+	@md5sum $(1) > $@.new
+	@echo '$(2)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+$(STAMP_DIR)/synth.md5: FORCE
+	$(if $(SYNTH_RTL_FILES),,$(error design.json lists no RTL files))
+	$(call update_stamp,$(SYNTH_RTL_FILES) $(SDC_FUNC) $(SDC_HELPER_DIR)/sdc.tcl tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION) $(SYNTH_LIBS) $(DONT_USE) $(RTL_INCLUDES) $(SYNTH_EFFORT) $(SYNTH_FIGURES))
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.md5
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(synthesize)
+	cat $(SYNTH_DIR)/reports/units.txt
+
+synth-checks: $(SYNTH_NETLIST)
+	python3 checks/vt_share.py $(SYNTH_NETLIST)
+	python3 checks/fanout.py $(SYNTH_NETLIST)
+
+# sign-off
+early: $(SYNTH_NETLIST)
+	signoff run signoff/$(TOP).toml --early $(SYNTH_NETLIST)
+
+signoff-design:
+	signoff run signoff/$(TOP).toml --only lock,design
+
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	signoff run signoff/$(TOP).toml
+
+clean-synth:
+	rm -rf $(SYNTH_DIR) $(STAMP_DIR)/synth.md5

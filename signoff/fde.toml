@@ -1,0 +1,42 @@
+include = "signoff/fde.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/fde/synth/fde.v"
+def = "build/fde/final/fde.def"
+gds = "build/fde/final/fde.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fde_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fde_shift.sdc"]
+
+# shift mode keeps the operating budgets as shares of its own period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/sram/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/sram/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/sram/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the 16 chains are stitched by location after global placement"
+
+# the feed points on the M9 straps go under power.sources once the grid is fixed
