@@ -277,18 +277,18 @@ module fde_update_lane #(
 
     // Each level is written as two and-terms with a shift copy and a hold
     // copy of mu, so that no inverter doubles the load on either. Copy c0
-    // serves the lower output bits of the two widest levels and all of the
-    // others, copy c1 the upper bits of the two widest.
+    // serves the lower output bits of the three widest levels and all of the
+    // others, copy c1 the upper bits of the three widest.
     (* keep *) logic [4:0] shift_c0;
-    (* keep *) logic [4:3] shift_c1;
+    (* keep *) logic [4:2] shift_c1;
     (* keep *) logic [4:0] hold_c0;
-    (* keep *) logic [4:3] hold_c1;
+    (* keep *) logic [4:2] hold_c1;
 
     always_ff @(posedge clk) begin
       shift_c0 <= mu_delay[4];
-      shift_c1 <= mu_delay[4][4:3];
+      shift_c1 <= mu_delay[4][4:2];
       hold_c0 <= ~mu_delay[4];
-      hold_c1 <= ~mu_delay[4][4:3];
+      hold_c1 <= ~mu_delay[4][4:2];
     end
 
     assign value = total[part];
@@ -310,7 +310,11 @@ module fde_update_lane #(
         end
       end
       for (int j = 0; j < 20; j++) begin
-        level_4[j] = (hold_c0[2] & level_8[j]) | (shift_c0[2] & level_8[j+4]);
+        if (j < 10) begin
+          level_4[j] = (hold_c0[2] & level_8[j]) | (shift_c0[2] & level_8[j+4]);
+        end else begin
+          level_4[j] = (hold_c1[2] & level_8[j]) | (shift_c1[2] & level_8[j+4]);
+        end
       end
       for (int j = 0; j < 18; j++) begin
         level_2[j] = (hold_c0[1] & level_4[j]) | (shift_c0[1] & level_4[j+2]);
