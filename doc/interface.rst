@@ -122,8 +122,9 @@ Ports
    * - ``sym_x_dec``, ``sym_y_dec``
      - out
      - 10, 10
-     - 1024-QAM decision of each polarization (``[4:0]`` in-phase index,
-       ``[9:5]`` quadrature index)
+     - 1024-QAM decision of each polarization (``[4:0]`` in-phase index
+       ``k_i``, ``[9:5]`` quadrature index ``k_q``, two's complement, level
+       ``(2 k + 1) 512``)
 
 Slots and blocks
 ----------------
@@ -298,9 +299,9 @@ Registers
    * - 0x00
      - ``CONTROL``
      - rw
-     - 0x0000_0C00
+     - 0x0000_0D00
      - bit 0 ``freeze`` (1 stops adaptation), bits 12:8 ``mu`` (step
-       shift, default 12)
+       shift, default 13)
    * - 0x01
      - ``CR_GAIN``
      - rw
