@@ -63,6 +63,14 @@ module fde_cr (
     return rounded[15:0];
   endfunction
 
+  // decision index from floor(z / 1024), clamped to -16..15
+  function automatic logic [4:0] decide(input logic [5:0] level);
+    if (level[5] != level[4]) begin
+      return {level[5], {4{~level[5]}}};
+    end
+    return level[4:0];
+  endfunction
+
   // valid bits, stage_valid[n] high in cycle t+n
   logic [8:2] stage_valid;
 
@@ -157,10 +165,10 @@ module fde_cr (
   always_ff @(posedge clk) begin
     z_i <= rounded_i;
     z_q <= rounded_q;
-    k_i <= rounded_i[15:11];
-    k_q <= rounded_q[15:11];
-    dec_k_i_c0 <= rounded_i[15:11];
-    dec_k_q_c0 <= rounded_q[15:11];
+    k_i <= decide(rounded_i[15:10]);
+    k_q <= decide(rounded_q[15:10]);
+    dec_k_i_c0 <= decide(rounded_i[15:10]);
+    dec_k_q_c0 <= decide(rounded_q[15:10]);
   end
 
   assign dec_k_i = dec_k_i_c0;

@@ -13,14 +13,14 @@ module fde_err_form (
   output logic [15:0] e_q
 );
 
-  // sat(rnd(value, 4) - sample)
+  // sat(rnd(value, 5) - sample)
   function automatic logic [15:0] error_value(input logic [21:0] value, input logic [15:0] sample);
-    logic [17:0] quotient;
+    logic [16:0] quotient;
     logic        increment;
     logic [18:0] difference;
 
-    quotient = value[21:4];
-    increment = value[3] & ((|value[2:0]) | quotient[0]);
+    quotient = value[21:5];
+    increment = value[4] & ((|value[3:0]) | quotient[0]);
     difference = 19'($signed(quotient)) - 19'($signed(sample)) + 19'(increment);
     if ($signed(difference) > 19'sd32767) begin
       return 16'h7fff;

@@ -104,7 +104,7 @@ module fde_packet (
   always_ff @(posedge clk)
     if (rst) begin
       frozen    <= 1'b0;
-      mu        <= 5'd12;
+      mu        <= 5'd13;
       kp_reg    <= 5'd2;
       ki_reg    <= 5'd10;
       tap_stage <= '0;

@@ -81,6 +81,7 @@ module fde_update_ctrl (
 
   localparam logic [6:0] LAG_LIMIT   = 7'd115;
   localparam logic [4:0] DRAIN       = 5'd16;
+  localparam logic [4:0] RESTART_GAP = 5'd8;
   localparam logic [63:0] IDENTITY   = 64'h0000_0000_0000_4000;
 
   // initialization
@@ -111,6 +112,7 @@ module fde_update_ctrl (
   logic       run_latest;
   logic       run_all_held;
   logic [4:0] since_step;
+  logic       run_complete;
   logic       receive_live;
   logic [7:0] held_count;
   logic       held_seen;
@@ -159,15 +161,18 @@ module fde_update_ctrl (
   assign hist_write = slot_valid & hist_on_slot & ~freeze_now;
 
   // slot: start of a waiting block
+  // only an update that stopped early is followed by the restart gap
   logic       word0_held;
+  logic       gap_met;
   logic       wait_old;
   logic       start_ready;
   logic       stale;
   logic       start;
 
   assign word0_held = held_seen & (held_count >= 8'd2);
+  assign gap_met = run_complete | (since_step >= RESTART_GAP);
   assign start_ready = slot_valid & wait_valid & ~admit & ~(run_valid & ~overtake) & ~freeze_now
-                       & (since_step == DRAIN) & word0_held;
+                       & gap_met & word0_held;
   assign stale = start_ready & wait_old;
   assign start = start_ready & ~stale & slot_early;
 
@@ -233,6 +238,7 @@ module fde_update_ctrl (
       hist_valid   <= '0;
       wait_valid   <= 1'b0;
       run_valid    <= 1'b0;
+      run_complete <= 1'b0;
       since_step   <= DRAIN;
       receive_live <= 1'b0;
       dropped_inc  <= '0;
@@ -263,6 +269,11 @@ module fde_update_ctrl (
         run_valid <= 1'b1;
       else if (stop | step_last)
         run_valid <= 1'b0;
+
+      if (start)
+        run_complete <= 1'b0;
+      else if (step_last)
+        run_complete <= 1'b1;
 
       if (step)
         since_step <= 5'd1;
@@ -342,13 +353,17 @@ module fde_update_ctrl (
   end
 
   // rotation and step shift, latched at the start
+  logic [15:0] run_rot_c;
+  logic [15:0] run_rot_s;
+  logic [4:0]  run_mu;
+
   assign rot_slot = wait_block[1:0];
 
   always_ff @(posedge clk)
     if (start) begin
-      upd_rot_c <= rot_stored_c;
-      upd_rot_s <= rot_stored_s;
-      upd_mu    <= mu;
+      run_rot_c <= rot_stored_c;
+      run_rot_s <= rot_stored_s;
+      run_mu    <= mu;
     end
 
   // clock gate of the update lanes
@@ -377,6 +392,8 @@ module fde_update_ctrl (
   logic [6:0]  pipe_bin   [3:15];
   logic        read_bank;
   logic [6:0]  read_addr;
+  logic        pipe_bank  [4:6];
+  logic [36:0] pipe_setting [4:6];
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -399,6 +416,19 @@ module fde_update_ctrl (
   always_ff @(posedge clk)
     if (start)
       read_addr[6] <= wait_block[0];
+
+  // The next update can start in the slot after the last step and latch its
+  // own values while earlier steps are in flight. Each step therefore carries
+  // the bank, rotation and step shift of its update from stage 3 on.
+  always_ff @(posedge clk) begin
+    pipe_bank[4]    <= read_bank;
+    pipe_setting[4] <= {run_mu, run_rot_s, run_rot_c};
+    for (int stage = 5; stage <= 6; stage++) begin
+      pipe_bank[stage]    <= pipe_bank[stage-1];
+      pipe_setting[stage] <= pipe_setting[stage-1];
+    end
+    {upd_mu, upd_rot_s, upd_rot_c} <= pipe_setting[6];
+  end
 
   assign read_addr[5:0] = pipe_bin[3][6:1];
 
@@ -433,7 +463,7 @@ module fde_update_ctrl (
 
       write_here = write_pair & (write_bank == bank[0]);
       read_here = read_now & (read_bank == bank[0]);
-      deferred_here = read_deferred & (read_bank == bank[0]);
+      deferred_here = read_deferred & (pipe_bank[4] == bank[0]);
       for (int half = 0; half < 2; half++) begin
         hist_en[2*bank+half] = write_here | read_here | deferred_here;
         hist_we[2*bank+half] = write_here;
@@ -447,6 +477,7 @@ module fde_update_ctrl (
   logic         late [5:7];
   logic         odd  [5:7];
   logic         pair_arrives;
+  logic         pair_bank;
   logic [127:0] pair_rdata;
   logic [127:0] pair_hold;
   logic [127:0] pair;
@@ -461,7 +492,11 @@ module fde_update_ctrl (
     odd[7]  <= odd[6];
   end
 
-  assign pair_rdata = read_bank ? {hist_rdata[3], hist_rdata[2]} : {hist_rdata[1], hist_rdata[0]};
+  // bank of the pair that arrives in the next cycle, at stage 6 or at stage 7 when late
+  always_ff @(posedge clk)
+    pair_bank <= late[6] ? pipe_bank[6] : pipe_bank[5];
+
+  assign pair_rdata = pair_bank ? {hist_rdata[3], hist_rdata[2]} : {hist_rdata[1], hist_rdata[0]};
   assign pair_arrives = (pipe_valid[6] & ~pipe_bin[6][0] & ~late[6])
                         | (pipe_valid[7] & ~pipe_bin[7][0] & late[7]);
 
