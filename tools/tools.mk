@@ -37,3 +37,11 @@ define synthesize
 	! grep -E 'SDC-[0-9]+' $(SYNTH_DIR)/synth.log
 	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
 endef
+
+# four-state simulation: $(1) top, $(2) sources, $(3) log
+# the simulator exits 1 on $error, $fatal or a failed assertion
+define simulate
+	$(SIM_RUN) --threads $(THREADS) --seed 1 --top $(1) $(2) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
+endef
+
+include tools/equiv.mk

@@ -1,0 +1,20 @@
+EQUIV_WALL := 600
+
+# eqcheck refuses a path through a symbolic link, and build/ is one, so it runs in the
+# resolved folder with its inputs in in/ below. Only exit 0 is a proof: 2 means no answer.
+define prove_equivalence
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH) ref --top $(TOP) --threads $(THREADS) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	    $(addprefix --remove-port ,$(EQUIV_DROP_OUTPUTS)) \
+	    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(SYNTH_RTL_FILES) \
+	    > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
+	python3 tools/equiv_job.py --folder "$$(realpath $(EQUIV_DIR))" --netlist $(EQUIV_NETLIST) \
+	    --top $(TOP) --clock $(CLOCK_PORT) --lib $(EQUIV_LIBS) --hints $(EQUIV_HINTS) \
+	    --threads $(THREADS) --wall $(EQUIV_WALL) \
+	    $(if $(EQUIV_DROP_OUTPUTS),--drop-output $(EQUIV_DROP_OUTPUTS)) \
+	    $(if $(EQUIV_CONSTANTS),--constant $(EQUIV_CONSTANTS))
+	cd "$$(realpath $(EQUIV_DIR))" && { \
+	    $(EQUIV_RUN) job.yaml > eqcheck.out 2>&1; status=$$?; \
+	    grep -h -E 'Found difference|Verdict' eqcheck.out; exit $$status; }
+endef
