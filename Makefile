@@ -97,3 +97,32 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 
 clean-synth:
 	rm -rf $(SYNTH_DIR) $(STAMP_DIR)/synth.md5
+
+# equivalence with the rtl
+# A netlist of the physical flow has its scan chains stitched, so scan_en is held at 0 and
+# scan_out is taken off both designs. The scan swap also places SLVT scan flops.
+CLOCK_PORT := clk
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_SCAN ?= $(if $(filter $(SYNTH_NETLIST),$(EQUIV_NETLIST)),no,yes)
+EQUIV_DROP_OUTPUTS = $(if $(filter yes,$(EQUIV_SCAN)),scan_out)
+EQUIV_CONSTANTS = $(if $(filter yes,$(EQUIV_SCAN)),scan_en=0)
+EQUIV_DIR = $(BUILD_DIR)/equiv/$(notdir $(patsubst %/,%,$(dir $(EQUIV_NETLIST))))
+EQUIV_LIBS := $(LIBS_LVT_SS) $(LIBS_SLVT_SS) $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib $(MACRO_LIBS)
+EQUIV_HINTS := $(SYNTH_DIR)/equiv
+
+.PHONY: equiv check-reset-x
+
+equiv: $(EQUIV_NETLIST)
+	$(prove_equivalence)
+
+# four-state reset check
+RESET_X_RTL ?= rtl
+RESET_X_DIR := $(BUILD_DIR)/reset_x
+RESET_X_SOURCES = $(patsubst rtl/%,$(RESET_X_RTL)/%,$(RTL_FILES)) $(wildcard $(RESET_X_RTL)/sram/*.v) \
+	tb/cells/icg_model.v tb/fde_reset_x_tb.sv
+
+check-reset-x:
+	$(if $(RTL_FILES),,$(error design.json lists no RTL files))
+	mkdir -p $(RESET_X_DIR)
+	$(call simulate,fde_reset_x_tb,$(RESET_X_SOURCES),$(RESET_X_DIR)/sim.log)
+	grep '^reset-x: pass' $(RESET_X_DIR)/sim.log

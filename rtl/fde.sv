@@ -747,7 +747,7 @@ module fde (
     .queue_data  (eq_queue_data)
   );
 
-  fde_out_fifo #(.WIDTH(70), .DEPTH(16)) u_eq_fifo (
+  fde_out_fifo #(.WIDTH(70), .DEPTH(16), .FLAG_BITS(6)) u_eq_fifo (
     .clk       (clk),
     .rst       (port_reset | rst[10]),
     .in_valid  (eq_queue_valid),

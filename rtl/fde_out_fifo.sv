@@ -1,6 +1,7 @@
 module fde_out_fifo #(
   parameter int WIDTH = 64,
-  parameter int DEPTH = 16
+  parameter int DEPTH = 16,
+  parameter int FLAG_BITS = 0
 ) (
   input  logic                       clk,
   input  logic                       rst,
@@ -69,13 +70,30 @@ module fde_out_fifo #(
   // data
   // every word is written to the array, also one that bypasses it, because
   // its slot is free then. This keeps out_ready off the write enables.
-  always_ff @(posedge clk) begin
+  logic [WIDTH-1:0] next_data;
+  logic             load_data;
+
+  assign next_data = take_head ? head : in_data;
+  assign load_data = take_head | bypass;
+
+  always_ff @(posedge clk)
     if (in_valid)
       entries[write_pointer] <= in_data;
-    if (take_head)
-      out_data <= head;
-    else if (bypass)
-      out_data <= in_data;
+
+  localparam int DATA_BITS = WIDTH - FLAG_BITS;
+
+  always_ff @(posedge clk)
+    if (load_data)
+      out_data[DATA_BITS-1:0] <= next_data[DATA_BITS-1:0];
+
+  // flags above the data are control outputs, so they are reset and are
+  // never unknown while out_valid is low.
+  if (FLAG_BITS > 0) begin : flags
+    always_ff @(posedge clk)
+      if (rst)
+        out_data[WIDTH-1:DATA_BITS] <= '0;
+      else if (load_data)
+        out_data[WIDTH-1:DATA_BITS] <= next_data[WIDTH-1:DATA_BITS];
   end
 
 endmodule
