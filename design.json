@@ -45,6 +45,9 @@
   "bench": {
     "top": "fde_tb",
     "files": [
+      "tb/fde_math_pkg.sv",
+      "tb/fde_ref_pkg.sv",
+      "tb/fde_protocol.sv",
       "tb/fde_tb.sv"
     ],
     "inc": [],
@@ -53,7 +56,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=config",
+      "+test=freeze",
+      "+test=admission",
+      "+test=phase",
+      "+test=reset",
+      "+test=framing",
+      "+test=saturation",
+      "+test=bursts",
+      "+test=vectors"
     ]
   },
   "spec": "doc/specification.rst",
