@@ -48,8 +48,9 @@ handles them in this order:
    are applied to the filter copy.
 2. A command in the slot is decoded. Its response is formed from the state
    before the cycle, a freeze acts at once, and a tap write is done.
-3. The error word is taken: framing check, admission of word 0, the error
-   buffer and the overtaking check.
+3. The error word is taken: framing check and admission of word 0. An even
+   word waits for its odd partner, and the odd word writes the pair to the
+   error buffer and runs the overtaking check.
 4. The slot is taken: framing check, phase difference in slot 0, history
    write, start and step of the update, then the filter output or the
    command response.
@@ -62,10 +63,15 @@ handles them in this order:
 ``Sample`` and ``ErrorWord`` records and returns the model, whose lists
 ``eq``, ``err`` and ``sym`` hold the outputs in port order. ``Fde.events``
 logs admissions, drops with their reason, starts, every step with its bin and
-lag, stops, ends, freezes, resumes, tap writes and refused commands. The
-model asserts that a step never reads a history pair or an error word that a
-newer block has overwritten, which checks the claim at the end of the Tap
-update rules on every run.
+lag, stops, ends, freezes, resumes, tap writes and refused commands.
+
+Each update keeps its own rotation and ``mu`` from its start, so the steps of
+one update and the next never mix them. The step for an even bin reads the
+whole pair from the error buffer and keeps the odd word for the step after
+it, as the Memories section of the specification describes. A newer block can
+therefore rewrite the pair between the two steps. The model asserts that no
+even step reads a pair, and no step a history pair, that a newer block has
+overwritten, which checks the claims of the Tap update rules on every run.
 
 Open points
 -----------
@@ -83,19 +89,14 @@ stated here.
      - A read in a slot accepted in cycle ``t`` returns the state after
        every event of cycles before ``t``. ``PHASE_X`` and ``FREQ_X`` are
        then ``theta(t)`` and ``f(t)``.
-   * - end of the drain
-     - The interface document refuses a tap write with a step "in the 16
-       cycles before its slot", while rule 10 allows it "at least 16 cycles
-       after the last update step". The model follows rule 10, so a tap
-       write 16 cycles after the last step is done and ``update_busy`` is
-       low in that cycle.
    * - history validity
      - The validity bit of a history memory falls when slot 0 of a newer
        block is written into it and rises with slot 127. Admission is not
        affected, since it needs an age of 1 to 3.
    * - loop gains
      - ``kp`` and ``ki`` are those in effect in the cycle in which the
-       sample is accepted.
+       sample is accepted. The specification names cycle ``t + 5`` and
+       expects the gains to be set with the sample stream idle.
    * - unused register bits
      - Unused bits of ``CONTROL`` and ``CR_GAIN`` read as zero.
    * - refusals
@@ -123,176 +124,311 @@ Checks
 ties, saturation, the symmetry of the table and its values against an
 independent computation, and small hand-computed examples of the rotation,
 both lanes, the carrier loop recurrence, error formation and the phase
-difference. It also runs short scenarios of the sequencer with hand-derived
-cycles: a start and its lag, admission by age, a start delayed to slot 0 and
-a stale block, the lag limit, the wait for the drain, overtaking and
+difference. The decision tests cover the clamp of the index at -16 and 15
+far beyond the outer levels, the rounding of the error by 5 bits with ties
+to even, and the corner levels at all 1024 table phases, which must stay
+below full scale, decide back to their own index and leave an error of at
+most 2. The sequencer tests have hand-derived cycles: a start and its lag,
+admission by age, a start delayed to slot 0 and a stale block, the lag
+limit, updates back to back (started on word 0, and started on the end of
+an update that a bin pause has held back), the 8-cycle gap after an
+overtaking stop with a pair rewritten between its two steps, overtaking and
 replacement during a ``bin_`` pause, the visibility of a step at 11 and 12
 cycles, every command with its response word, freeze and resume, and
-framing. The script exits with 1 on a failure. It was seen to fail with the
-rounding changed to round half up, with the word-held delay set to 3 and with
-the visibility delay set to 13.
+framing. The script exits with 1 on a failure. It was seen to fail with each
+of these changes to the model: round half up, the word-held delay at 3, the
+visibility delay at 13, the restart gap at 7 or left out, a 16-cycle gap
+after every update, the error rounded by 4 bits, the decision index wrapped
+instead of clamped, the odd step reading the error buffer instead of the
+kept word, and ``CONTROL`` reset to 0x0000_0C00.
 
 ``python3 model/gen_cases.py`` writes the testbench vectors. Each case
 asserts that the model produced the events that the case is meant to reach
-(for example, one lag stop and one overtaking stop in ``late_errors``), that
-no update is running or waiting at the end, and, in ``commands``, that no
-register read falls within 16 cycles of a change of the register it reads.
-That last check was seen to fail with a ``STATUS`` read moved to 7 cycles
-after the end of a drain.
+(for example, seven updates back to back with a step in every slot in
+``workload``, and a start exactly 8 cycles after an overtaken update's last
+step in ``late_errors``), that no update is running or waiting at the end,
+and, in ``commands``, that no register read falls within 16 cycles of a
+change of the register it reads. These checks were seen to stop the
+generator with a ``STATUS`` read moved to 7 cycles after the end of a drain,
+with a 16-cycle gap after every update, and with the restart gap at 7.
 
 Closed-loop study
 -----------------
 
 The study runs the model's fixed-point units in a loop with a stand-in for
-the transform block and checks that the taps converge and both carrier loops
-lock.
+the transform block, and finds the step shift and loop gains with which the
+taps converge and both carrier loops lock.
 
-Each polarization carries 1024-QAM at two samples per symbol with a
-raised-cosine spectrum (roll-off 0.1). The stand-in transforms 128-sample
-blocks that advance by 64 samples (overlap-save). The forward transform is
-scaled by 2^-6 and the inverse by 2^6, so identity taps pass a block
-unchanged and the largest bin of a full-scale signal stays about 3 dB below
-full scale.
-The middle half of each output block is kept, which lets the equalizer be
-non-causal by up to 32 samples, and its even samples are the 32 symbols of
-the block. They are sent at ``td_`` every 4 cycles during the next block. The
-32 errors are placed back on the even samples of the middle half, padded
-with zeros and transformed, and the error block is returned with age 2,
-starting at slot 8.
+Each polarization carries 1024-QAM at the levels of the specification, at
+two samples per symbol with a raised-cosine spectrum (roll-off 0.1). The
+stand-in transforms 128-sample blocks that advance by 64 samples
+(overlap-save). The forward transform is scaled by 2^-5 and the inverse by
+2^5, so identity taps pass a block unchanged and the largest bin stays 3.4
+dB below full scale. The middle half of each output block is kept, which
+lets the equalizer be non-causal by up to 32 samples, and its even samples
+are the 32 symbols of the block. They are sent at ``td_`` every 4 cycles
+during the next block. The 32 errors are placed back on the even samples of
+the middle half, padded with zeros and transformed, and the error block is
+returned with age 2, starting at slot 8. Registers are set at reset. For a
+held start, the stand-in freezes adaptation with a ``CONTROL`` write in slot
+64 of block 0, a bin outside the occupied band, and resumes it with a second
+write in slot 64 of a later block.
 
-.. list-table:: Channel
+.. list-table:: Channels
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 30 14 14 14 14 14
 
    * - quantity
      - ``steady``
      - ``rotating``
-   * - SNR at the samples
-     - 38 dB
-     - 38 dB
-   * - cross-polar mixing
-     - 1.0 degree (0.7 rad skew)
-     - 1.0 degree (0.7 rad skew)
-   * - differential delay
-     - 0.03 sample
-     - 0.03 sample
-   * - dispersion (phase at the band edge)
-     - 0.03 rad
-     - 0.03 rad
+     - ``offset``
+     - ``noisy``
+     - ``phases``
    * - frequency offset X, Y (cycles per sample)
      - 0, 0
      - 5e-5, -3e-5
-   * - starting phase X, Y
-     - 0.01 rad, -0.01 rad
-     - 0.3 rad, -0.5 rad
-   * - phase noise (random walk, per sample)
-     - 5e-5 rad
-     - 5e-4 rad
+     - 2e-4, -1.5e-4
+     - 5e-5, -3e-5
+     - 5e-5, -3e-5
+   * - frequency word of that offset
+     - 0, 0
+     - 1678, -1007
+     - 6711, -5033
+     - 1678, -1007
+     - 1678, -1007
+   * - starting phase X, Y (rad)
+     - 0.01, -0.01
+     - 0.3, -0.5
+     - 0.3, -0.5
+     - 0.3, -0.5
+     - 0.785, 2.2
+   * - phase noise (random walk, rad per sample)
+     - 5e-5
+     - 5e-4
+     - 5e-4
+     - 1e-3
+     - 5e-4
 
-The channel starts at an MER of about 31.5 dB with identity taps. The loops
-are decision-directed only, so the taps and phases are compared with the
-sent symbols after the quadrant that fits each block best is chosen, and a
-change of that quadrant counts as a slip. A run is taken as locked when both
-polarizations stay below an SER of 1e-2 without a slip over the last 300 of
-1000 blocks. The convergence figure is the block after which the mean square
-error, averaged over 8 blocks, stays within 1 dB of its final value. The
-rows marked ``half`` replace the decision grid by odd multiples of 512 (see
-below). They do not follow the specification and are given for comparison
-only.
+Every channel has an SNR of 38 dB at the samples, 1.0 degree of cross-polar
+mixing with a skew of 0.7 rad, a differential delay of 0.03 sample and
+dispersion of 0.03 rad at the band edge. With identity taps and the carrier
+aligned, the ``steady`` channel starts at an MER of about 31.5 dB.
+
+The loops are decision-directed only, so the taps and phases are compared
+with the sent symbols after the quadrant that fits each block best is
+chosen, and a change of that quadrant counts as a slip. A run is taken as
+locked when both polarizations stay below an SER of 1e-2 without a slip over
+the last 300 of 1000 blocks. The convergence figure is the block after which
+the mean square error, averaged over 8 blocks, stays within 1 dB of its final
+value. SER and EVM are averaged over the locked runs and both polarizations,
+28,800 symbols for each polarization at three seeds. Dropped blocks do not
+include those dropped during a held start and until the history is valid
+again.
 
 The figures were made by ``python3 model/closed_loop.py --study`` (seeds 1, 2
-and 3, 127 s). SER and EVM are averaged over the locked runs and both
-polarizations, 28,800 symbols for each polarization.
+and 3, 4 processes, 249 s). Each cell gives the locked runs, the median
+convergence block and the SER.
 
-.. list-table:: Results
+.. list-table:: Results at seeds 1 to 3
    :header-rows: 1
-   :widths: 12 8 14 10 14 12 10 20
+   :widths: 16 17 17 17 17 16
+
+   * - mu, kp, ki
+     - ``steady``
+     - ``rotating``
+     - ``offset``
+     - ``noisy``
+     - ``phases``
+   * - 12, 2, 10
+     - 3, 27, 5.9e-3
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 13, 2, 10 (reset)
+     - 3, 29, 3.1e-4
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 14, 2, 10
+     - 3, 46, 1.4e-4
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 15, 2, 10
+     - 3, 83, 1.2e-4
+     - 3, 440, 1.9e-4
+     - 0
+     - 0
+     - 0
+   * - 16, 2, 10
+     - 3, 170, 6.9e-5
+     - 3, 279, 1.7e-4
+     - 0
+     - 3, 662, 4.9e-4
+     - 2, 534, 2.6e-4
+   * - 16, 1, 8
+     - 3, 170, 3.5e-5
+     - 3, 226, 1.2e-4
+     - 1, 386, 1.6e-4
+     - 3, 212, 2.6e-4
+     - 3, 266, 1.0e-4
+   * - 16, 0, 6
+     - 3, 168, 6.9e-5
+     - 3, 221, 1.2e-4
+     - 3, 222, 1.0e-4
+     - 3, 204, 1.4e-4
+     - 3, 229, 1.7e-4
+   * - 16, 0, 7
+     - 3, 169, 6.9e-5
+     - 3, 221, 1.6e-4
+     - 3, 222, 6.9e-5
+     - 3, 205, 1.6e-4
+     - 3, 226, 1.4e-4
+   * - 16, 0, 8
+     - 3, 170, 6.9e-5
+     - 3, 187, 1.0e-4
+     - 3, 222, 1.0e-4
+     - 3, 187, 1.6e-4
+     - 3, 226, 1.2e-4
+   * - 14, 0, 7
+     - 3, 47, 1.7e-4
+     - 0
+     - 0
+     - 2, 140, 2.3e-4
+     - 0
+   * - 15, 0, 7
+     - 3, 83, 1.4e-4
+     - 3, 122, 1.6e-4
+     - 3, 126, 1.2e-4
+     - 3, 120, 2.1e-4
+     - 3, 195, 1.2e-4
+   * - 17, 0, 7
+     - 3, 369, 1.0e-4
+     - 3, 373, 1.4e-4
+     - 3, 378, 6.9e-5
+     - 3, 373, 1.6e-4
+     - 3, 374, 1.2e-4
+   * - 13, 2, 10, held 100 blocks
+     - 3, 129, 2.6e-4
+     - 3, 129, 3.6e-4
+     - 0
+     - 2, 390, 1.3e-3
+     - 1, 128, 4.7e-4
+   * - 13, 0, 7, held 100 blocks
+     - 3, 130, 2.6e-4
+     - 3, 131, 3.1e-4
+     - 3, 130, 3.0e-4
+     - 3, 130, 4.0e-4
+     - 3, 130, 2.8e-4
+
+No run dropped an error block or lost a step, and every run without a held
+start completed all 997 of its updates. The rows in which no run locked end
+with a mean SER of 0.27 to 0.99.
+
+Two candidate settings and the reset setting were run again at eight
+further seeds with
+``python3 model/closed_loop.py --study --settings 16,0,7 15,0,7 13,2,10
+--seed 4 5 6 7 8 9 10 11`` (141 s). The frequency word is its mean over
+the last 300 blocks, averaged over the locked runs, with its standard
+deviation from block to block. The mean follows the offset together with
+the drift of the phase-noise walk over those blocks, so it is nearly the
+same for every setting that locks at one seed, and it differs from the
+offset by up to 59 at seeds 1 to 3.
+
+.. list-table:: Results at seeds 4 to 11
+   :header-rows: 1
+   :widths: 14 12 10 12 10 10 32
 
    * - channel
-     - grid
      - mu, kp, ki
      - locked
      - converged by block
      - SER
      - EVM
-     - frequency words X, Y (seed 1)
-   * - steady
-     - spec
-     - 12, 2, 10
-     - 3 of 3
-     - 31
-     - 5.9e-3
-     - 1.81 %
-     - -41, 8
-   * - steady
-     - spec
-     - 13, 2, 10
-     - 3 of 3
-     - 30
-     - 2.4e-4
-     - 1.42 %
-     - -30, 4
-   * - steady
-     - spec
-     - 14, 2, 10
-     - 3 of 3
-     - 49
-     - 1.6e-4
-     - 1.34 %
-     - -30, 12
-   * - rotating
-     - spec
-     - 12, 2, 10
-     - 0 of 3
-     - none
-     - 0.99
-     -
-     - 487, -1849
-   * - rotating
-     - spec
-     - 13, 2, 10
-     - 0 of 3
-     - none
-     - 0.99
-     -
-     - 972, 1738
-   * - rotating
-     - spec
-     - 31, 2, 10
-     - 0 of 3
-     - none
-     - 0.30
-     -
-     - 1685, -945
-   * - rotating
-     - half
-     - 12, 2, 10
-     - 0 of 3
-     - none
-     - 0.92
-     -
-     - 1681, -836
-   * - rotating
-     - half
-     - 13, 2, 10
-     - 3 of 3
-     - 360
-     - 1.7e-4
-     - 1.33 %
-     - 1618, -990
-   * - rotating
-     - half
-     - 13, 1, 9
-     - 3 of 3
-     - 177
-     - 1.6e-4
+     - frequency word X, Y (deviation)
+   * - ``steady``
+     - 16, 0, 7
+     - 8 of 8
+     - 160
+     - 6.5e-5
+     - 1.30 %
+     - 0, -1 (60, 63)
+   * - ``steady``
+     - 15, 0, 7
+     - 8 of 8
+     - 86
+     - 1.0e-4
      - 1.32 %
-     - 1586, -980
+     - 0, -1 (61, 63)
+   * - ``steady``
+     - 13, 2, 10
+     - 8 of 8
+     - 28
+     - 3.2e-4
+     - 1.42 %
+     - 1, 0 (16, 17)
+   * - ``rotating``
+     - 16, 0, 7
+     - 8 of 8
+     - 198
+     - 5.9e-5
+     - 1.31 %
+     - 1680, -1006 (128, 135)
+   * - ``rotating``
+     - 15, 0, 7
+     - 8 of 8
+     - 120
+     - 1.3e-4
+     - 1.33 %
+     - 1680, -1006 (128, 135)
+   * - ``offset``
+     - 16, 0, 7
+     - 8 of 8
+     - 219
+     - 1.0e-4
+     - 1.31 %
+     - 6713, -5033 (127, 134)
+   * - ``offset``
+     - 15, 0, 7
+     - 6 of 8
+     - 156
+     - 8.7e-5
+     - 1.33 %
+     - 6715, -5033 (126, 137)
+   * - ``noisy``
+     - 16, 0, 7
+     - 8 of 8
+     - 203
+     - 1.5e-4
+     - 1.35 %
+     - 1683, -1004 (233, 246)
+   * - ``noisy``
+     - 15, 0, 7
+     - 8 of 8
+     - 124
+     - 2.5e-4
+     - 1.36 %
+     - 1682, -1004 (232, 246)
+   * - ``phases``
+     - 16, 0, 7
+     - 8 of 8
+     - 220
+     - 8.5e-5
+     - 1.31 %
+     - 1680, -1006 (127, 135)
+   * - ``phases``
+     - 15, 0, 7
+     - 6 of 8
+     - 147
+     - 1.1e-4
+     - 1.33 %
+     - 1674, -1006 (131, 136)
 
-The true offsets of the ``rotating`` channel are frequency words of 1678 and
--1007. About one error block in nine is dropped in every run (110 of 998),
-because an update and its drain take at least 144 cycles against 128 for a
-block.
+The reset setting locked in none of the 32 runs of the four channels with a
+moving carrier at these seeds.
 
 Step size
 ~~~~~~~~~
@@ -300,56 +436,52 @@ Step size
 With the stand-in's scaling, a tap error ``dH`` in a bin with input power
 ``|X|^2`` gives an error bin of about ``dH X / 4`` (half of the block is
 kept, and every other sample carries an error), so one update corrects the
-fraction ``|X|^2 / 2^(mu + 16)`` of it. The mean bin power of a full-scale
-1024-QAM signal is 2.2e7 here, so one update corrects 8 % of the error at
-``mu`` 12 and 4 % at ``mu`` 13. Bins well above the mean, the cross-polar tap
-that shares the error, and the two to three blocks that pass before an error
-block is applied make 8 % too coarse. At ``mu`` 12 the SER is 25 times that
-at ``mu`` 13, with no faster convergence. The reset value of ``CONTROL.mu``
-should be 13 (``CONTROL`` = 0x0000_0D00). Every further bit of scaling in
-either transform of the transform block lowers the best ``mu`` by one.
+fraction ``|X|^2 / 2^(mu + 16)`` of it. The mean bin power is 2.2e7 here,
+so one update corrects 4.1 % of the error at ``mu`` 13, 1.0 % at 15 and
+0.51 % at 16. Each further bit of scaling in the transform of the bins, or
+in that of the error bins, lowers the best ``mu`` by one.
 
-The carrier loop gains ``kp`` 2 and ``ki`` 10 lock and track with the
-specification's grid, and no change to them is proposed.
+At a steady carrier a coarse step converges fastest but leaves more noise in
+the taps. ``mu`` 13 converges by block 29 with an EVM of 1.42 %, and ``mu``
+16 by block 170 with 1.29 % to 1.31 % and a fifth of the SER. 170 blocks take
+15 us at 1.5 GHz, which is of no consequence for the start of a link.
 
-Decision grid headroom
-~~~~~~~~~~~~~~~~~~~~~~
+Carrier acquisition
+~~~~~~~~~~~~~~~~~~~
 
-The decision levels reach 31744 on each axis, so a corner symbol has a
-magnitude of 44,893. Before derotation (at ``eq_`` and ``td_``) every symbol
-is still turned by the carrier phase, and a component above 32767 cannot be
-carried. The share of grid points whose ``td_`` sample saturates grows with
-the carrier phase, measured from the nearest multiple of 90 degrees:
+Both the taps and the carrier loop can turn the constellation. While the
+loop pulls in a frequency offset or a large starting phase, many decisions
+are wrong, and the taps adapt to those errors two to three blocks after the
+symbols that caused them. At ``mu`` 13 no run with a moving carrier locked.
+With adaptation held frozen for the first 100 blocks, the same ``mu`` locks
+in the ``rotating`` channel, so the fault lies in the joint acquisition
+rather than in tracking. A held start is still no substitute for a finer
+step, since it keeps the EVM of ``mu`` 13 and fails in ``offset`` with the
+reset gains.
 
-.. list-table::
-   :header-rows: 1
+For a symbol at level ``d`` turned by a small angle ``a``, the phase detector
+gives about ``|d|^2 a / 512``, which is 3.5e5 ``a`` on average over the
+constellation. At ``kp`` 2 the proportional path removes 3.3 % of a phase
+error with each sample, and at ``kp`` 0 it removes 13 %. The reset gains are
+too slow to pull in the ``offset`` channel at any ``mu``. With ``kp`` 0 every
+setting from ``mu`` 15 up locks in all five channels at seeds 1 to 3, and
+``ki`` 6 to 8 makes little difference. A larger ``ki`` shift lowers the
+block-to-block deviation of the frequency word.
 
-   * - carrier phase
-     - 0.02 rad
-     - 0.05 rad
-     - 0.1 rad
-     - 0.2 rad
-     - 0.785 rad
-   * - saturating points
-     - 0 %
-     - 2.3 %
-     - 3.9 %
-     - 8.2 %
-     - 17.6 %
+Recommended reset values
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-These figures come from ``python3 model/closed_loop.py --clipping``. A
-frequency offset or phase noise sweeps the phase through every value, so the
-``rotating`` channel fails with the specification's grid. With the update off
-(``mu`` 31) the loops lock in frequency in five of the six polarizations, but
-the saturated samples leave an SER of 0.30. With the update on, the errors of
-those samples drive the taps away and the loops slip. In the ``steady``
-channel the carrier phase stays within 0.036 rad in all three runs, close to
-the 0.032 rad at which the corner points begin to saturate.
+The reset setting (``mu`` 13, ``kp`` 2, ``ki`` 10) fails to lock with any
+moving carrier, so it is not fit as a default. ``mu`` 16, ``kp`` 0 and
+``ki`` 7 (``CONTROL`` = 0x0000_1000, ``CR_GAIN`` = 0x0000_0700) are
+recommended. This setting locked in all 55 runs of the five channels and
+converged by block 160 to 226 (14 us to 19 us). At steady carrier it shares
+the lowest SER of the settings that lock everywhere with ``ki`` 6 and 8, and
+``ki`` 7 lies in the middle of that range. ``mu`` 15 converges sooner (by
+block 86 to 195) but missed lock in 2 of 8 runs of ``offset`` and of
+``phases``.
 
-With the levels at the odd multiples of 512 (``k = z >> 10`` limited to
--16 to 15, and the error rounded by 5 bits) no grid point saturates at any
-phase, and the same channel locks in every run. The phase detector then has
-half the gain, so ``kp`` 1 and ``ki`` 9 give the loop the bandwidth that the
-reset gains give it with the specification's grid, and converge in half the
-time of ``kp`` 2 and ``ki`` 10. The specification's decision levels, error
-formation and ``sym_`` scaling would have to change to adopt this grid.
+Note that ``kp`` 0 is the end of the field's range, so the loop cannot be
+made faster by a register write. At ``kp`` 0 one full-scale sample beyond
+the corner levels can turn the phase by up to 12 degrees (a detector output
+of up to 5.4e5), against 3 degrees at ``kp`` 2.

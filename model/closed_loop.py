@@ -4,6 +4,7 @@
 import argparse
 import sys
 import time
+from multiprocessing import Pool
 
 import numpy as np
 
@@ -14,47 +15,33 @@ SLOTS = fm.SLOTS
 NEW_SAMPLES = 64
 SYMBOLS = 32
 WINDOW = slice(32, 96)
-TRANSFORM_SCALE = 64.0
+LEVEL = 512.0
+TRANSFORM_SCALE = 32.0
 LOCK_WINDOW = 8
+COMMAND_SLOT = 64
+RESET_SETTING = (13, 2, 10)
+
+STEADY = dict(snr_db=38.0, rolloff=0.1, mixing_deg=1.0, mixing_phase=0.7, dgd=0.03,
+              dispersion=0.03, offset_x=0.0, offset_y=0.0, phase_x=0.01, phase_y=-0.01,
+              phase_noise=5e-5)
+ROTATING = dict(STEADY, offset_x=5e-5, offset_y=-3e-5, phase_x=0.3, phase_y=-0.5,
+                phase_noise=5e-4)
 
 CHANNELS = {
-    "rotating": dict(snr_db=38.0, rolloff=0.1, mixing_deg=1.0, mixing_phase=0.7, dgd=0.03,
-                     dispersion=0.03, offset_x=5e-5, offset_y=-3e-5, phase_x=0.3, phase_y=-0.5,
-                     phase_noise=5e-4),
-    "steady": dict(snr_db=38.0, rolloff=0.1, mixing_deg=1.0, mixing_phase=0.7, dgd=0.03,
-                   dispersion=0.03, offset_x=0.0, offset_y=0.0, phase_x=0.01, phase_y=-0.01,
-                   phase_noise=5e-5),
+    "steady": STEADY,
+    "rotating": ROTATING,
+    "offset": dict(ROTATING, offset_x=2e-4, offset_y=-1.5e-4),
+    "noisy": dict(ROTATING, phase_noise=1e-3),
+    "phases": dict(ROTATING, phase_x=0.785, phase_y=2.2),
 }
 
-STUDY = [
-    ("steady", "spec", 12, 2, 10),
-    ("steady", "spec", 13, 2, 10),
-    ("steady", "spec", 14, 2, 10),
-    ("rotating", "spec", 12, 2, 10),
-    ("rotating", "spec", 13, 2, 10),
-    ("rotating", "spec", 31, 2, 10),
-    ("rotating", "half", 12, 2, 10),
-    ("rotating", "half", 13, 2, 10),
-    ("rotating", "half", 13, 1, 9),
+# mu, kp, ki and the blocks for which adaptation is held frozen after reset
+SETTINGS = [
+    (12, 2, 10, 0), (13, 2, 10, 0), (14, 2, 10, 0), (15, 2, 10, 0), (16, 2, 10, 0),
+    (16, 1, 8, 0), (16, 0, 6, 0), (16, 0, 7, 0), (16, 0, 8, 0),
+    (14, 0, 7, 0), (15, 0, 7, 0), (17, 0, 7, 0),
+    (13, 2, 10, 100), (13, 0, 7, 100),
 ]
-
-
-# decision grids
-
-def decide_half(z):
-    return max(-16, min(15, z[0] >> 10)), max(-16, min(15, z[1] >> 10))
-
-
-def form_error_half(y, k, c, s):
-    level_i, level_q = 2 * k[0] + 1, 2 * k[1] + 1
-    return (fm.sat(fm.rnd(level_i * c - level_q * s, 5) - y[0]),
-            fm.sat(fm.rnd(level_i * s + level_q * c, 5) - y[1]))
-
-
-GRIDS = {
-    "spec": (1024.0, fm.decide, fm.form_error),
-    "half": (512.0, decide_half, form_error_half),
-}
 
 
 # channel and transform stand-in
@@ -69,7 +56,7 @@ def raised_cosine(frequencies, rolloff):
     return response
 
 
-def channel(settings, generator, blocks, level):
+def channel(settings, generator, blocks):
     count = SYMBOLS * (blocks + 4)
     levels = 2 * generator.integers(-16, 16, (2, count, 2)) + 1
     symbols = levels[..., 0] + 1j * levels[..., 1]
@@ -99,7 +86,7 @@ def channel(settings, generator, blocks, level):
         walk = np.cumsum(generator.normal(0.0, settings["phase_noise"], samples))
         phases.append(settings["phase_" + lane] + 2 * np.pi * settings["offset_" + lane] * index + walk)
     received *= np.exp(1j * np.array(phases))
-    return symbols * level, received * level
+    return symbols * LEVEL, received * LEVEL
 
 
 def quantize(values):
@@ -107,24 +94,24 @@ def quantize(values):
     return parts.astype(int).tolist()
 
 
-def run(settings, blocks, seed, mu, kp, ki, grid, error_slot=8):
-    # the half grid is a what-if: the model's decision and error functions are
-    # swapped for the run and restored after it
-    level, decide, form_error = GRIDS[grid]
-    saved = fm.decide, fm.form_error
-    fm.decide, fm.form_error = decide, form_error
-    try:
-        return simulate(settings, blocks, seed, mu, kp, ki, level, error_slot)
-    finally:
-        fm.decide, fm.form_error = saved
+def control_write(cycle, value):
+    word = fm.OP_WRITE << 60 | fm.REG_CONTROL << 48 | value
+    parts = [fm.to_signed(word >> (16 * position), 16) for position in range(4)]
+    return Bin(cycle, 1, 0, (parts[0], parts[1]), (parts[2], parts[3]))
 
 
-def simulate(settings, blocks, seed, mu, kp, ki, level, error_slot):
+def simulate(settings, blocks, seed, mu, kp, ki, hold=0, error_slot=8):
     generator = np.random.default_rng(seed)
-    sent, received = channel(settings, generator, blocks, level)
+    sent, received = channel(settings, generator, blocks)
     model = fm.Fde()
     model.registers[fm.REG_CONTROL] = mu << 8
     model.registers[fm.REG_CR_GAIN] = ki << 8 | kp
+
+    # the host freezes adaptation in block 0 and resumes it in block hold, through
+    # command words in a slot outside the occupied band
+    commands = {}
+    if hold:
+        commands = {(0, COMMAND_SLOT): mu << 8 | 1, (hold, COMMAND_SLOT): mu << 8}
 
     pending_samples, pending_errors = {}, {}
     equalized, errors = {}, {}
@@ -158,27 +145,31 @@ def simulate(settings, blocks, seed, mu, kp, ki, level, error_slot):
 
         for slot in range(SLOTS):
             cycle = model.cycle
-            item = Bin(cycle, 0, int(slot == SLOTS - 1), tuple(bins[0][slot]), tuple(bins[1][slot]))
+            if (block, slot) in commands:
+                item = control_write(cycle, commands[block, slot])
+            else:
+                item = Bin(cycle, 0, int(slot == SLOTS - 1), tuple(bins[0][slot]), tuple(bins[1][slot]))
             model.step(item, pending_samples.pop(cycle, None), pending_errors.pop(cycle, None))
 
-        equalized[block] = np.array([[word.x, word.y] for word in model.eq[eq_count:]]).transpose(1, 0, 2)
+        words = [((0, 0), (0, 0)) if word.cfg else (word.x, word.y) for word in model.eq[eq_count:]]
+        equalized[block] = np.array(words).transpose(1, 0, 2)
         eq_count = len(model.eq)
         new_errors = model.err[err_count:]
         err_count = len(model.err)
         if new_errors:
             errors[block - 1] = np.array([[word.x, word.y] for word in new_errors]).transpose(1, 0, 2)
-            records.append(measure(block - 1, model.sym[-SYMBOLS:], sent, model, level))
+            records.append(measure(block - 1, model.sym[-SYMBOLS:], sent, model))
     return records, model
 
 
-def measure(block, sym, sent, model, level):
+def measure(block, sym, sent, model):
     first = SYMBOLS * block + WINDOW.start // 2
     reference = sent[:, first:first + SYMBOLS]
     z = np.array([[complex(*word.x), complex(*word.y)] for word in sym]).T
     decisions = np.array([[word.dec_x, word.dec_y] for word in sym]).T
     index_i = ((decisions & 31) ^ 16) - 16
     index_q = (((decisions >> 5) & 31) ^ 16) - 16
-    decided = level * ((2 * index_i + 1) + 1j * (2 * index_q + 1))
+    decided = LEVEL * ((2 * index_i + 1) + 1j * (2 * index_q + 1))
 
     # decision-directed loops cannot tell the four quadrant rotations apart
     rotated = reference[None] * (1j ** np.arange(4))[:, None, None]
@@ -194,12 +185,13 @@ def measure(block, sym, sent, model, level):
 
 # figures
 
-def figures(records, settings, measured):
+def figures(records, settings, measured, model, hold=0):
     blocks = np.array([record["block"] for record in records])
     errors = np.array([record["errors"] for record in records])
     mse = np.array([record["mse"] for record in records])
     power = np.array([record["power"] for record in records])
     quadrant = np.array([record["quadrant"] for record in records])
+    freq = np.array([record["freq"] for record in records])
     tail = slice(-measured, None)
 
     final = mse[tail].mean(axis=0)
@@ -219,85 +211,104 @@ def figures(records, settings, measured):
         converged = int(blocks[min(above[-1] + LOCK_WINDOW, len(blocks) - 1)])
 
     expected = [settings["offset_" + lane] * 2 * (1 << 24) for lane in "xy"]
+    # blocks dropped during a hold and until the history is valid again are not counted
+    released = (hold + 3) * SLOTS if hold else 0
+    dropped = sum(1 for cycle, kind, _ in model.events if kind == "drop" and cycle >= released)
     return dict(converged=converged, ser=ser, evm=evm, slips=slips, initial_mer=initial,
-                freq=records[-1]["freq"], expected=expected)
+                freq=freq[tail].mean(axis=0), freq_rms=freq[tail].std(axis=0),
+                expected=expected, dropped=dropped,
+                not_reached=model.register_values()[fm.REG_NOT_REACHED],
+                updates=sum(1 for _, kind, _ in model.events if kind == "end"))
+
+
+def evaluate(job):
+    name, blocks, measured, seed, mu, kp, ki, hold = job
+    records, model = simulate(CHANNELS[name], blocks, seed, mu, kp, ki, hold)
+    return figures(records, CHANNELS[name], measured, model, hold)
 
 
 def describe(result):
     converged = "none" if result["converged"] is None else str(result["converged"])
     ser = " / ".join(f"{value:.1e}" for value in result["ser"])
     evm = " / ".join(f"{100 * value:.2f}" for value in result["evm"])
-    freq = " / ".join(f"{value}" for value in result["freq"])
-    expected = " / ".join(f"{value:.0f}" for value in result["expected"])
-    return (f"converged {converged}, SER {ser}, EVM {evm} %, freq {freq} (offset {expected}), "
+    freq = " / ".join(str(value) for value in np.rint(result["freq"]).astype(int))
+    rms = " / ".join(str(value) for value in np.rint(result["freq_rms"]).astype(int))
+    expected = " / ".join(str(value) for value in np.rint(result["expected"]).astype(int))
+    return (f"converged {converged}, SER {ser}, EVM {evm} %, freq {freq} rms {rms} "
+            f"(offset {expected}), "
             f"slips {result['slips'][0]} / {result['slips'][1]}, "
-            f"initial MER {result['initial_mer']:.1f} dB")
+            f"initial MER {result['initial_mer']:.1f} dB, updates {result['updates']}, "
+            f"dropped {result['dropped']}, not reached {result['not_reached']}")
 
 
-def study(blocks, measured, seeds):
+def summary(label, results):
+    locked = [result for result in results if result["converged"] is not None]
+    dropped = sum(result["dropped"] for result in results)
+    lost = sum(result["not_reached"] for result in results)
+    tail = f"dropped {dropped}, not reached {lost}"
+    if not locked:
+        ser = np.mean([result["ser"] for result in results])
+        slips = sum(int(result["slips"].sum()) for result in results)
+        return f"{label} locked 0/{len(results)}, SER {ser:.1e}, {slips} slips, {tail}"
+    median = int(np.median([result["converged"] for result in locked]))
+    ser = np.mean([result["ser"] for result in locked])
+    evm = np.mean([result["evm"] for result in locked])
+    freq = np.rint(np.mean([result["freq"] for result in locked], axis=0)).astype(int)
+    rms = np.rint(np.mean([result["freq_rms"] for result in locked], axis=0)).astype(int)
+    expected = np.rint(locked[0]["expected"]).astype(int)
+    return (f"{label} locked {len(locked)}/{len(results)}, converged {median}, "
+            f"SER {ser:.1e}, EVM {100 * evm:.2f} %, freq {freq[0]} / {freq[1]} "
+            f"rms {rms[0]} / {rms[1]} against {expected[0]} / {expected[1]}, {tail}")
+
+
+def study(blocks, measured, seeds, jobs, settings):
+    rows = [(name,) + setting for name in CHANNELS for setting in settings]
+    work = [(name, blocks, measured, seed, mu, kp, ki, hold)
+            for name, mu, kp, ki, hold in rows for seed in seeds]
+    with Pool(jobs) as pool:
+        results = pool.map(evaluate, work, chunksize=1)
     print(f"{blocks} blocks, figures over the last {measured}, seeds {', '.join(map(str, seeds))}")
-    for scenario, grid, mu, kp, ki in STUDY:
-        results = []
-        for seed in seeds:
-            records, _ = run(CHANNELS[scenario], blocks, seed, mu, kp, ki, grid)
-            results.append(figures(records, CHANNELS[scenario], measured))
-        locked = [result for result in results if result["converged"] is not None]
-        label = f"{scenario:8s} {grid:4s} mu {mu:2d} kp {kp} ki {ki:2d}:"
-        if not locked:
-            ser = np.mean([result["ser"] for result in results])
-            slips = sum(int(result["slips"].sum()) for result in results)
-            freq = " / ".join(str(value) for value in results[0]["freq"])
-            print(f"{label} locked in 0 of {len(seeds)}, SER {ser:.1e}, {slips} quadrant slips, "
-                  f"freq {freq}")
-            continue
-        median = int(np.median([result["converged"] for result in locked]))
-        ser = np.mean([result["ser"] for result in locked])
-        evm = np.mean([result["evm"] for result in locked])
-        freq = " / ".join(str(value) for value in locked[0]["freq"])
-        expected = " / ".join(f"{value:.0f}" for value in locked[0]["expected"])
-        print(f"{label} locked in {len(locked)} of {len(seeds)}, converged by block {median} "
-              f"(median), SER {ser:.1e}, EVM {100 * evm:.2f} %, freq {freq} against {expected}")
+    for number, (name, mu, kp, ki, hold) in enumerate(rows):
+        chunk = results[number * len(seeds):(number + 1) * len(seeds)]
+        label = f"{name:8s} mu {mu:2d} kp {kp} ki {ki:2d} hold {hold:3d}:"
+        print(summary(label, chunk))
 
 
-def clipping(phases=(0.0, 0.02, 0.05, 0.1, 0.2, np.pi / 4)):
-    levels = 2 * np.arange(-16, 16) + 1
-    points = (levels[:, None] + 1j * levels[None, :]).ravel()
-    print("carrier phase (rad), share of grid points whose td_ sample saturates: spec / half")
-    for phase in phases:
-        shares = []
-        for grid in ("spec", "half"):
-            rotated = points * GRIDS[grid][0] * np.exp(1j * phase)
-            peak = np.maximum(np.abs(rotated.real), np.abs(rotated.imag))
-            shares.append(np.mean(peak > 32767))
-        print(f"{phase:.3f}  {100 * shares[0]:5.1f} % / {100 * shares[1]:.1f} %")
+def setting(text):
+    values = tuple(int(part) for part in text.split(","))
+    if len(values) == 3:
+        values += (0,)
+    if len(values) != 4:
+        raise argparse.ArgumentTypeError("expected MU,KP,KI or MU,KP,KI,HOLD")
+    return values
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--study", action="store_true", help="run the table of settings")
-    parser.add_argument("--clipping", action="store_true", help="print the saturation table")
+    parser.add_argument("--settings", type=setting, nargs="+", default=SETTINGS,
+                        metavar="MU,KP,KI[,HOLD]", help="rows of the study")
     parser.add_argument("--scenario", choices=CHANNELS, default="steady")
-    parser.add_argument("--grid", choices=GRIDS, default="spec")
     parser.add_argument("--blocks", type=int, default=1000)
     parser.add_argument("--measure", type=int, default=300)
-    parser.add_argument("--mu", type=int, default=12)
-    parser.add_argument("--kp", type=int, default=2)
-    parser.add_argument("--ki", type=int, default=10)
+    parser.add_argument("--mu", type=int, default=RESET_SETTING[0])
+    parser.add_argument("--kp", type=int, default=RESET_SETTING[1])
+    parser.add_argument("--ki", type=int, default=RESET_SETTING[2])
+    parser.add_argument("--hold", type=int, default=0, help="blocks frozen after reset")
     parser.add_argument("--seed", type=int, nargs="+", default=[1, 2, 3])
+    parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
     begin = time.time()
-    if args.clipping:
-        clipping()
-    elif args.study:
-        study(args.blocks, args.measure, args.seed)
+    if args.study:
+        study(args.blocks, args.measure, args.seed, args.jobs, args.settings)
     else:
-        for seed in args.seed:
-            records, model = run(CHANNELS[args.scenario], args.blocks, seed,
-                                 args.mu, args.kp, args.ki, args.grid)
-            result = figures(records, CHANNELS[args.scenario], args.measure)
-            counters = model.register_values()
-            print(f"seed {seed}: {describe(result)}, dropped {counters[fm.REG_DROPPED]}")
+        work = [(args.scenario, args.blocks, args.measure, seed, args.mu, args.kp, args.ki,
+                 args.hold) for seed in args.seed]
+        with Pool(args.jobs) as pool:
+            results = pool.map(evaluate, work, chunksize=1)
+        for seed, result in zip(args.seed, results):
+            print(f"seed {seed}: {describe(result)}")
     print(f"{time.time() - begin:.0f} s")
     return 0
 

@@ -12,13 +12,14 @@ LAG_LIMIT = 115
 START_LIMIT = 115
 HOLD_CYCLES = 4
 DRAIN_CYCLES = 16
+RESTART_GAP = 8
 VISIBLE_CYCLES = 12
 LOOP_DELAY = 8
 UNITY = 16384
 PHASE_MASK = (1 << 24) - 1
 COUNTER_MAX = 0xFFFF
 
-CONTROL_RESET = 0x0C00
+CONTROL_RESET = 0x0D00
 CR_GAIN_RESET = 0x0A02
 
 OP_NOP, OP_WRITE, OP_READ, OP_TAP_WRITE, OP_TAP_READ = range(5)
@@ -125,7 +126,7 @@ def update_lane(error, own, other, rotation, mu, tap, conjugate):
 # carrier recovery and error formation
 
 def decide(z):
-    return z[0] >> 11, z[1] >> 11
+    return tuple(max(-16, min(15, part >> 10)) for part in z)
 
 
 def phase_detector(z, k):
@@ -134,8 +135,8 @@ def phase_detector(z, k):
 
 def form_error(y, k, c, s):
     level_i, level_q = 2 * k[0] + 1, 2 * k[1] + 1
-    return (sat(rnd(level_i * c - level_q * s, 4) - y[0]),
-            sat(rnd(level_i * s + level_q * c, 4) - y[1]))
+    return (sat(rnd(level_i * c - level_q * s, 5) - y[0]),
+            sat(rnd(level_i * s + level_q * c, 5) - y[1]))
 
 
 def decision_bits(k):
@@ -189,6 +190,7 @@ class Update:
         self.rotation = rotation
         self.mu = mu
         self.next_bin = 0
+        self.odd_word = None
 
 
 class ErrorBlock:
@@ -198,6 +200,7 @@ class ErrorBlock:
         self.history_block = history_block
         self.admitted = admitted
         self.odd_cycles = [None] * (SLOTS // 2)
+        self.even_word = None
 
     def held(self, index, cycle):
         accepted = self.odd_cycles[index >> 1]
@@ -239,10 +242,11 @@ class Fde:
         self.error_word = 0
         self.error_serial = -1
         self.error_block = None
-        self.error_buffer = [None] * SLOTS
+        self.error_buffer = [None] * (SLOTS // 2)
         self.running = None
         self.waiting = None
         self.last_step = None
+        self.stopped_early = False
 
     # state helpers
 
@@ -277,6 +281,7 @@ class Fde:
         self.log(cycle, "stop", tag=update.tag, serial=update.error_block.serial,
                  reason=reason, next_bin=update.next_bin, lost=lost)
         self.running = None
+        self.stopped_early = True
 
     def status(self):
         value = int(self.frozen) | int(self.busy(self.cycle)) << 1 | int(self.framing) << 2
@@ -427,13 +432,16 @@ class Fde:
         if not block.admitted:
             return
 
-        self.error_buffer[index] = (block.serial, word.x, word.y)
-        if index & 1:
-            block.odd_cycles[index >> 1] = cycle
-            update = self.running
-            if (update is not None and update.error_block is not block
-                    and update.next_bin <= index - 1):
-                self.stop(cycle, "overtaken")
+        # the even word waits for its odd partner and both are written as one pair
+        if not index & 1:
+            block.even_word = (word.x, word.y)
+            return
+        self.error_buffer[index >> 1] = (block.serial, block.even_word, (word.x, word.y))
+        block.odd_cycles[index >> 1] = cycle
+        update = self.running
+        if (update is not None and update.error_block is not block
+                and update.next_bin <= index - 1):
+            self.stop(cycle, "overtaken")
 
     def admit(self, cycle, tag):
         self.error_serial += 1
@@ -502,9 +510,18 @@ class Fde:
 
     # update sequencer
 
+    def may_start(self, cycle):
+        if self.running is not None:
+            return False
+        if self.last_step is None:
+            return True
+        if self.stopped_early:
+            return cycle >= self.last_step + RESTART_GAP
+        return cycle > self.last_step
+
     def advance_update(self, cycle, block, slot):
         waiting = self.waiting
-        if self.running is None and waiting is not None and not self.busy(cycle):
+        if waiting is not None and self.may_start(cycle):
             if waiting.held(0, cycle):
                 age = (block - waiting.tag) % TAGS
                 if age >= 4:
@@ -533,8 +550,14 @@ class Fde:
         self.issue_step(cycle, update, index, lag)
 
     def issue_step(self, cycle, update, index, lag):
-        serial, error_x, error_y = self.error_buffer[index]
-        assert serial == update.error_block.serial, "error word overwritten before its step"
+        if index & 1:
+            assert update.odd_word is not None
+            error_x, error_y = update.odd_word
+            update.odd_word = None
+        else:
+            serial, even, odd = self.error_buffer[index >> 1]
+            assert serial == update.error_block.serial, "error pair overwritten before its step"
+            (error_x, error_y), update.odd_word = even, odd
         storage = update.history_block % HISTORY_BLOCKS
         assert self.history_owner[storage][index] == update.history_block, \
             "history overwritten before its step"
@@ -550,6 +573,7 @@ class Fde:
         if update.next_bin == SLOTS:
             self.log(cycle, "end", tag=update.tag, serial=update.error_block.serial)
             self.running = None
+            self.stopped_early = False
 
     # samples
 

@@ -50,7 +50,7 @@ def error_stream(generator, first_cycle, tag, deviation, words=range(SLOTS), gap
 
 def qam_samples(generator, cycles, offsets, noise, phases=(0.0, 0.0)):
     levels = 2 * generator.integers(-16, 16, (len(cycles), 4)) + 1
-    symbols = 1024.0 * (levels[:, 0::2] + 1j * levels[:, 1::2])
+    symbols = 512.0 * (levels[:, 0::2] + 1j * levels[:, 1::2])
     index = np.arange(len(cycles))[:, None]
     rotation = np.exp(2j * np.pi * np.asarray(offsets) * index + 1j * np.asarray(phases))
     received = symbols * rotation
@@ -62,6 +62,8 @@ def qam_samples(generator, cycles, offsets, noise, phases=(0.0, 0.0)):
 
 
 def steered_pair(loop, sign):
+    # candidates span the whole 16-bit range, so most of them lie beyond the outer
+    # decision levels, where the detector output is largest
     c, s = fm.table(loop.previous_theta)
     best = None
     for index_i in range(-16, 16):
@@ -170,15 +172,32 @@ def quiet_around(samples, cycles, margin=16):
 
 def workload():
     generator = np.random.default_rng(101)
-    bins = bin_stream(generator, range(8 * SLOTS), 6000)
-    samples = qam_samples(generator, range(2, 8 * SLOTS, 4), (1.5e-3, -0.9e-3), 150,
+    pause_cycle, pause = 4 * SLOTS + 50, 12
+    cycles = [cycle + (pause if cycle >= pause_cycle else 0) for cycle in range(10 * SLOTS)]
+    bins = bin_stream(generator, cycles, 6000)
+    samples = qam_samples(generator, range(2, cycles[-1], 4), (1.5e-3, -0.9e-3), 150,
                           (0.02, -0.03))
     error_words = []
-    for tag, block, slot in ((0, 2, 4), (1, 3, 40), (2, 5, 2), (3, 6, 3)):
-        error_words += error_stream(generator, block * SLOTS + slot, tag, 300)
+    for tag in range(7):
+        error_words += error_stream(generator, (2 + tag) * SLOTS + 20, tag, 300)
+    bins = with_commands(bins, [(6 * SLOTS + 70 + pause, register_write(fm.REG_CONTROL, 0x0C00))])
+
+    # one update after another, the first starts on word 0 and the rest on the end of
+    # the update before, which the bin pause has held back
     model = fm.run(bins, samples, error_words)
-    starts = events(model, "start")
-    assert len(starts) == 4 and not events(model, "drop") and not events(model, "stop")
+    starts, ends = events(model, "start"), events(model, "end")
+    assert len(starts) == 7 and len(ends) == 7
+    assert not events(model, "drop") and not events(model, "stop")
+    assert [cycle for cycle, _ in starts[1:]] == [cycle + 1 for cycle, _ in ends[:-1]]
+    held = [details["tag"] for cycle, details in starts
+            if cycle == (2 + details["tag"]) * SLOTS + 20 + 5]
+    assert held[:2] == [0, 1] and len(held) < 7
+    steps = [cycle for cycle, _ in events(model, "step")]
+    assert steps == [cycle for cycle in cycles if starts[0][0] <= cycle <= ends[-1][0]]
+    mus = [details["mu"] for _, details in starts]
+    assert 13 in mus and 12 in mus
+    rotations = [details["rotation"] for _, details in starts]
+    assert len(set(rotations)) > 1
     return bins, samples, error_words
 
 
@@ -210,6 +229,12 @@ def saturation():
     cycles = range(20, 4 * SLOTS + 100, 3)
     signs = [1 if number < len(cycles) - 24 else -1 for number in range(len(cycles))]
     samples = steered_samples(cycles, signs, (-1, 1), 0, 0)
+
+    # full-scale samples beyond the outer decision levels
+    wide = [-32768, 32767, -20000, 20000, -16385, 16384]
+    for cycle in range(cycles[-1] + 3, cycles[-1] + 3 + 3 * 24, 3):
+        parts = [wide[pick] for pick in generator.integers(0, len(wide), 4)]
+        samples.append(Sample(cycle, (parts[0], parts[1]), (parts[2], parts[3])))
 
     error_words = []
     for tag, first_cycle in ((1, 2 * SLOTS), (2, 3 * SLOTS + 4)):
@@ -321,6 +346,11 @@ def late_errors():
     generator = np.random.default_rng(404)
     segments = [(0, 13 * SLOTS), (3232, 101), (3660, 3 * SLOTS - 101)]
     cycles = [first + number for first, count in segments for number in range(count)]
+
+    # bins every other cycle let tag 1 overtake tag 0, then run at full rate again
+    overtake_base = cycles[-1] + 1
+    throttled = list(range(192)) + list(range(192, 446, 2)) + list(range(446, 700))
+    cycles += [overtake_base + cycle for cycle in throttled[:4 * SLOTS]]
     bins = bin_stream(generator, cycles, 6000)
     samples = qam_samples(generator, range(3, cycles[-1], 4), (1e-3, -2.5e-3), 120)
 
@@ -337,6 +367,7 @@ def late_errors():
     for age in range(4, 16):
         plan.append(((13 - age) % 16, 1696 + (age - 4) * SLOTS, None))
     plan += [(12, 3264, None), (12, 3392, None), (11, 3520, None)]
+    plan += [(0, overtake_base + 192, None), (1, overtake_base + 320, None)]
     error_words = []
     for tag, first_cycle, gap in plan:
         error_words += error_stream(generator, first_cycle, tag, 400, gap=gap)
@@ -345,10 +376,17 @@ def late_errors():
     reasons = [details["reason"] for _, details in events(model, "drop")]
     assert reasons.count("age") == 13 and reasons.count("stale") == 1
     assert reasons.count("replaced") == 1 and len(reasons) == 15
-    stops = [details["reason"] for _, details in events(model, "stop")]
-    assert stops == ["lag", "overtaken"]
+    stops = events(model, "stop")
+    assert [details["reason"] for _, details in stops] == ["lag", "overtaken", "overtaken"]
     slots = [details["slot"] for _, details in events(model, "start")]
     assert 115 in slots and 0 in slots
+
+    # the last start waits 8 cycles after the overtaken update's last step, though
+    # slots in between could have taken it
+    last_step = [cycle for cycle, _ in events(model, "step") if cycle < stops[-1][0]][-1]
+    last_start = events(model, "start")[-1][0]
+    assert last_start == last_step + 8
+    assert [cycle for cycle in cycles if last_step < cycle < last_start]
     return bins, samples, error_words
 
 

@@ -100,18 +100,58 @@ def test_update_lane():
 
 
 def test_carrier_units():
-    z = (3000, 1100)
+    z = (1500, 550)
     k = fm.decide(z)
     assert k == (1, 0)
-    assert fm.phase_detector(z, k) == 300
-    assert fm.form_error((3000, 1100), k, 16384, 0) == (72, -76)
+    assert fm.phase_detector(z, k) == 150
+    assert fm.form_error((1500, 550), k, 16384, 0) == (36, -38)
     assert fm.decide((-1, 0)) == (-1, 0)
-    assert fm.decide((32767, -32768)) == (15, -16)
+    assert fm.decide((1023, 1024)) == (0, 1)
+    assert fm.decide((-1024, -1025)) == (-1, -2)
     assert fm.decision_bits((-1, 0)) == 31
     assert fm.decision_bits((15, -16)) == (16 << 5) | 15
     assert fm.form_error((-32768, 32767), (15, -16), 16384, 0) == (32767, -32768)
+    assert fm.form_error((-15872, 15872), (-16, 15), 16384, 0) == (0, 0)
     assert fm.phase_rotation(0x400000, 0) == (0, 16384)
     assert fm.phase_rotation(0, 0x400000) == (0, -16384)
+
+
+def test_decision_clamp():
+    assert fm.decide((15 * 1024 + 1023, -16 * 1024)) == (15, -16)
+    assert fm.decide((16 * 1024, -16 * 1024 - 1)) == (15, -16)
+    assert fm.decide((32767, -32768)) == (15, -16)
+    assert fm.decide((-32768, 32767)) == (-16, 15)
+    assert fm.decide((20000, 0)) == (15, 0)
+    assert fm.decision_bits(fm.decide((32767, -32768))) == (16 << 5) | 15
+
+    # far outside the grid the detector keeps the corner level
+    assert fm.phase_detector((32767, 1000), fm.decide((32767, 1000))) == 1000 * 31 - 32767
+    assert fm.form_error((32767, -32768), (15, -16), 16384, 0) == (15872 - 32767, -15872 + 32768)
+
+
+def test_corners_fit():
+    corners = [(i, q) for i in (-16, 15) for q in (-16, 15)]
+    for address in range(1024):
+        c, s = fm.table(address << 14)
+        for k in corners:
+            level = ((2 * k[0] + 1) * 512, (2 * k[1] + 1) * 512)
+            y = fm.rot(level, c, s)
+            assert max(abs(part) for part in y) < 32767, (address, k, y)
+            assert fm.decide(fm.rot(y, c, -s)) == k, (address, k)
+            error = fm.form_error(y, k, c, s)
+            assert max(abs(part) for part in error) <= 2, (address, k, error)
+
+
+def test_error_rounding():
+    assert fm.form_error((0, 0), (0, 0), 16384, 0) == (512, 512)
+    assert fm.form_error((0, 0), (0, 0), 16, 0) == (0, 0)
+    assert fm.form_error((0, 0), (0, 0), 48, 0) == (2, 2)
+    assert fm.form_error((0, 0), (0, 0), -16, 0) == (0, 0)
+    assert fm.form_error((0, 0), (0, 0), -48, 0) == (-2, -2)
+    assert fm.form_error((0, 0), (1, 0), 16, 0) == (2, 0)
+    assert fm.form_error((0, 0), (0, 0), 0, 17) == (-1, 1)
+    assert fm.form_error((0, 0), (0, 0), 0, 15) == (0, 0)
+    assert fm.form_error((0, 0), (1, 1), 80, 0) == (8, 8)
 
 
 def test_carrier_loop():
@@ -119,20 +159,20 @@ def test_carrier_loop():
     thetas, freqs = [], []
     for cycle in range(14):
         if cycle in (0, 10):
-            z, k, e = loop.sample(cycle, (3000, 1100), 0, 2)
-            assert z == (3000, 1100) and e == (72, -76)
+            z, k, e = loop.sample(cycle, (1500, 550), 0, 2)
+            assert z == (1500, 550) and e == (36, -38)
         thetas.append(loop.theta)
         freqs.append(loop.freq)
         loop.advance(cycle)
-    assert thetas == [0] * 9 + [300, 300, 300, 375, 375]
-    assert freqs == [0] * 9 + [75] * 5
+    assert thetas == [0] * 9 + [150, 150, 150, 188, 188]
+    assert freqs == [0] * 9 + [38] * 5
 
     loop = fm.CarrierLoop()
     loop.freq = 1000
     thetas = []
     for cycle in range(6):
         if cycle == 1:
-            loop.sample(cycle, (3072, 1024), 2, 10)
+            loop.sample(cycle, (1536, 512), 2, 10)
         thetas.append(loop.theta)
         loop.advance(cycle)
     assert thetas == [0, 0, 0, 1000, 1000, 1000]
@@ -187,9 +227,10 @@ def test_update_timing():
     assert kinds(model, "end")[0][0] == 398
     assert model.counters[fm.REG_DROPPED] == 0
     assert model.counters[fm.REG_NOT_REACHED] == 0
-    expected = fm.update_lane((64, 0), (1000, -500), (1000, -500), (16384, 0), 12,
+    expected = fm.update_lane((64, 0), (1000, -500), (1000, -500), (16384, 0), 13,
                               fm.IDENTITY_TAP, False)
     assert model.taps_update[0][5] == list(expected)
+    assert model.read_register(fm.REG_CONTROL) == 0x0D00
 
 
 def test_admission_ages():
@@ -222,12 +263,53 @@ def test_lag_limit():
     assert model.counters[fm.REG_NOT_REACHED] == 118
 
 
-def test_waiting_for_drain():
+def test_back_to_back():
     error_words = error_block(0, 256 + 60) + error_block(1, 384 + 60)
     model = fm.run(blocks(6), [], error_words)
-    assert [cycle for cycle, _ in kinds(model, "start")] == [321, 464]
-    assert kinds(model, "step")[127][0] == 448
-    assert kinds(model, "start")[1][1]["slot"] == 80
+    assert [cycle for cycle, _ in kinds(model, "start")] == [321, 449]
+    assert kinds(model, "end")[0][0] == 448
+    steps = [cycle for cycle, _ in kinds(model, "step")]
+    assert steps == list(range(321, 321 + 256))
+    assert kinds(model, "start")[1][1]["slot"] == 65
+    assert model.counters[fm.REG_DROPPED] == 0
+
+    # a bin pause holds the first update back, so the second starts on its end
+    bins = [item._replace(cycle=item.cycle + (10 if item.cycle >= 300 else 0))
+            for item in blocks(6)]
+    error_words = error_block(0, 256 + 10) + error_block(1, 384 + 10)
+    model = fm.run(bins, [], error_words)
+    assert kinds(model, "end")[0][0] == 408
+    starts = kinds(model, "start")
+    assert [cycle for cycle, _ in starts] == [271, 409]
+    assert starts[1][1]["slot"] == 15
+    assert model.counters[fm.REG_DROPPED] == 0
+    assert model.counters[fm.REG_NOT_REACHED] == 0
+
+
+def test_gap_after_early_stop():
+    # bins every other cycle from 192 to 444 let the second block overtake the first
+    cycles = list(range(192)) + list(range(192, 446, 2)) + list(range(446, 700))
+    bins = [Bin(cycle, 0, int(number % 128 == 127), (1000, -500), (1000, -500))
+            for number, cycle in enumerate(cycles[:640])]
+    error_words = error_block(0, 192) + error_block(1, 320, value=(-640, 0))
+    model = fm.run(bins, [], error_words)
+    steps = kinds(model, "step")
+    assert [details["bin"] for cycle, details in steps if cycle in (442, 444)] == [122, 123]
+    assert kinds(model, "stop") == [(445, {"tag": 0, "serial": 0, "reason": "overtaken",
+                                           "next_bin": 124, "lost": 4})]
+    starts = kinds(model, "start")
+    assert [cycle for cycle, _ in starts] == [198, 452]
+    assert starts[1][1]["slot"] == 69
+    assert kinds(model, "end")[0][0] == 579
+
+    # word 123 of the second block lands between steps 122 and 123 of the first,
+    # which still uses its own odd word
+    first = fm.update_lane((64, 0), (1000, -500), (1000, -500), (16384, 0), 13,
+                           fm.IDENTITY_TAP, False)
+    both = fm.update_lane((-640, 0), (1000, -500), (1000, -500), (16384, 0), 13, first, False)
+    assert model.taps_update[0][122] == model.taps_update[0][123] == list(both)
+    assert model.taps_update[0][124] == list(fm.update_lane(
+        (-640, 0), (1000, -500), (1000, -500), (16384, 0), 13, fm.IDENTITY_TAP, False))
 
 
 def test_overtaking_and_replacement():
@@ -318,11 +400,12 @@ def test_framing():
 
 
 def test_samples():
-    samples = [Sample(3 * index, (3000, 1100), (-3000, -1100)) for index in range(6)]
+    samples = [Sample(3 * index, (1500, 550), (-1500, -550)) for index in range(6)]
     model = fm.run([], samples, [], cycles=40)
-    assert model.sym[0].x == (3000, 1100) and model.sym[0].y == (-3000, -1100)
-    assert model.err[0].x == (72, -76) and model.err[0].y == (-72, 76)
-    assert model.loops[0].theta == model.loops[1].theta == 6 * 75
+    assert model.sym[0].x == (1500, 550) and model.sym[0].y == (-1500, -550)
+    assert model.err[0].x == (36, -38) and model.err[0].y == (-36, 38)
+    assert model.sym[0].dec_x == 1 and model.sym[0].dec_y == (31 << 5) | 30
+    assert model.loops[0].theta == model.loops[1].theta == 6 * 38
     assert model.read_register(fm.REG_PHASE_X) == model.loops[0].theta
 
 
