@@ -32,8 +32,11 @@ on this block.
 Configuration
 -------------
 
-After reset the taps are the identity, adaptation runs with ``mu = 13`` and the
-carrier loops with ``kp = 2`` and ``ki = 10``. To load taps, the host freezes
+After reset the taps are the identity, adaptation runs with ``mu = 16`` and the
+carrier loops with ``kp = 0`` and ``ki = 7``, the values with which the
+closed-loop study of the model documentation locked on every channel it
+tried. They assume a forward transform scaled by 2^-5; each further halving
+of the bins calls for a ``mu`` one lower. To load taps, the host freezes
 adaptation (``CONTROL.freeze = 1``), waits at least 16 cycles, and then sends
 for each word a ``TAP_STAGE`` write followed by a tap write. A tap write that
 is refused (status 1) changes nothing and can be sent again.

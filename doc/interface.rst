@@ -299,15 +299,15 @@ Registers
    * - 0x00
      - ``CONTROL``
      - rw
-     - 0x0000_0D00
+     - 0x0000_1000
      - bit 0 ``freeze`` (1 stops adaptation), bits 12:8 ``mu`` (step
-       shift, default 13)
+       shift, default 16)
    * - 0x01
      - ``CR_GAIN``
      - rw
-     - 0x0000_0A02
-     - bits 4:0 ``kp`` (proportional shift, default 2), bits 12:8 ``ki``
-       (integral shift, default 10); both polarizations
+     - 0x0000_0700
+     - bits 4:0 ``kp`` (proportional shift, default 0), bits 12:8 ``ki``
+       (integral shift, default 7); both polarizations
    * - 0x02
      - ``TAP_STAGE``
      - rw

@@ -195,7 +195,7 @@ def workload():
     steps = [cycle for cycle, _ in events(model, "step")]
     assert steps == [cycle for cycle in cycles if starts[0][0] <= cycle <= ends[-1][0]]
     mus = [details["mu"] for _, details in starts]
-    assert 13 in mus and 12 in mus
+    assert 16 in mus and 12 in mus
     rotations = [details["rotation"] for _, details in starts]
     assert len(set(rotations)) > 1
     return bins, samples, error_words

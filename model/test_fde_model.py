@@ -227,10 +227,10 @@ def test_update_timing():
     assert kinds(model, "end")[0][0] == 398
     assert model.counters[fm.REG_DROPPED] == 0
     assert model.counters[fm.REG_NOT_REACHED] == 0
-    expected = fm.update_lane((64, 0), (1000, -500), (1000, -500), (16384, 0), 13,
+    expected = fm.update_lane((64, 0), (1000, -500), (1000, -500), (16384, 0), 16,
                               fm.IDENTITY_TAP, False)
     assert model.taps_update[0][5] == list(expected)
-    assert model.read_register(fm.REG_CONTROL) == 0x0D00
+    assert model.read_register(fm.REG_CONTROL) == 0x1000
 
 
 def test_admission_ages():
@@ -304,12 +304,12 @@ def test_gap_after_early_stop():
 
     # word 123 of the second block lands between steps 122 and 123 of the first,
     # which still uses its own odd word
-    first = fm.update_lane((64, 0), (1000, -500), (1000, -500), (16384, 0), 13,
+    first = fm.update_lane((64, 0), (1000, -500), (1000, -500), (16384, 0), 16,
                            fm.IDENTITY_TAP, False)
-    both = fm.update_lane((-640, 0), (1000, -500), (1000, -500), (16384, 0), 13, first, False)
+    both = fm.update_lane((-640, 0), (1000, -500), (1000, -500), (16384, 0), 16, first, False)
     assert model.taps_update[0][122] == model.taps_update[0][123] == list(both)
     assert model.taps_update[0][124] == list(fm.update_lane(
-        (-640, 0), (1000, -500), (1000, -500), (16384, 0), 13, fm.IDENTITY_TAP, False))
+        (-640, 0), (1000, -500), (1000, -500), (16384, 0), 16, fm.IDENTITY_TAP, False))
 
 
 def test_overtaking_and_replacement():
@@ -359,7 +359,7 @@ def test_commands():
         command(29, (fm.OP_READ << 60) | (fm.REG_CONTROL << 48)),
     ]
     model = fm.run(replace(blocks(1), extra), [], [])
-    assert response(model, 10) == (fm.OP_READ << 60) | (1 << 48) | 0x0A02
+    assert response(model, 10) == (fm.OP_READ << 60) | (1 << 48) | 0x0700
     assert response(model, 11) == (fm.OP_READ << 60) | (2 << 56) | (0x0C << 48)
     assert response(model, 12) == (fm.OP_WRITE << 60) | (2 << 56) | (3 << 48) | 5
     assert response(model, 13) == (9 << 60) | (2 << 56) | 1
@@ -405,7 +405,8 @@ def test_samples():
     assert model.sym[0].x == (1500, 550) and model.sym[0].y == (-1500, -550)
     assert model.err[0].x == (36, -38) and model.err[0].y == (-36, 38)
     assert model.sym[0].dec_x == 1 and model.sym[0].dec_y == (31 << 5) | 30
-    assert model.loops[0].theta == model.loops[1].theta == 6 * 38
+    # pterm 150 at kp 0, and iterm 1 at ki 7 raises f by one after each sample
+    assert model.loops[0].theta == model.loops[1].theta == 6 * 150 + (1 + 2 + 3)
     assert model.read_register(fm.REG_PHASE_X) == model.loops[0].theta
 
 

@@ -104,9 +104,9 @@ module fde_packet (
   always_ff @(posedge clk)
     if (rst) begin
       frozen    <= 1'b0;
-      mu        <= 5'd13;
-      kp_reg    <= 5'd2;
-      ki_reg    <= 5'd10;
+      mu        <= 5'd16;
+      kp_reg    <= 5'd0;
+      ki_reg    <= 5'd7;
       tap_stage <= '0;
       framing   <= 1'b0;
     end else begin

@@ -167,9 +167,9 @@ package fde_ref_pkg;
 
     function void reset();
       freeze = 0;
-      mu = 13;
-      kp = 2;
-      ki = 10;
+      mu = 16;
+      kp = 0;
+      ki = 7;
       tap_stage = 0;
       framing_seen = 0;
       resume_window = 0;
