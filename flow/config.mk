@@ -1,0 +1,59 @@
+# design and kit
+export DESIGN_NAME      ?= fde
+export PLATFORM_DIR     ?= $(FLOW_HOME)/platforms/asap7
+export FLOW_VT          ?= L SL
+export FLOW_THREADS     ?= 4
+# repair may not use the xp and x1p sizes: with them it moved more cells to
+# SLVT (27.7% of cells against 18.6%) and gained no slack.
+export FLOW_DONT_USE    ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* DHL* DLL* HB* ICG*
+export SITE             ?= asap7sc7p5t
+
+# floorplan
+# until the outline is frozen CORE_WIDTH and CORE_HEIGHT stay empty, and the
+# core is sized from the cell area at CORE_UTILIZATION.
+export CORE_UTILIZATION ?= 66
+export CORE_ASPECT      ?= 1.5
+export CORE_MARGIN      ?= 2.16
+export CORE_WIDTH       ?=
+export CORE_HEIGHT      ?=
+
+# pins
+export PIN_LAYER_SIDE   ?= M4
+export PIN_LAYER_NORTH  ?= M5
+export PIN_PITCH_EAST   ?= 0.48
+export PIN_SCAN_SPREAD  ?= 1.92
+
+# macros
+export MACRO_WEST_UNITS ?= u_bin_in u_ebin_in u_td_ctrl u_eq_out u_eq_fifo u_err_fifo \
+                           u_filter_x u_filter_y u_cr_x u_cr_y u_err_x u_err_y
+export MACRO_EAST_UNITS ?= u_update_x u_update_y u_update_ctrl u_sym_fifo
+export MACRO_HALO       ?= 2.16
+export MACRO_PIN_CHANNEL ?= 3.24
+export MACRO_COLUMN_GAP ?= 8.64
+
+# tapcells
+export TAP_CELL         ?= TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE     ?= 25
+
+# power grid
+export PDN_RAIL_LAYERS  ?= M1 M2
+export PDN_M9_WIDTH     ?= 1.6
+export PDN_M9_PITCH     ?= 5.4
+export PDN_M9_OFFSET    ?= 1.0
+export PDN_MACRO_HALO   ?= 1.08
+export PDN_STACK_CUTS   ?= 2
+export PDN_MACRO_CUTS   ?= 4
+export PDN_CUT_PITCH    ?= 0.114
+export PDN_FEED_PITCH   ?= 25
+export PDN_SUPPLY       ?= 0.7
+export PDN_CELL_POWER   ?= 0.110
+export PDN_MACRO_POWER  ?= 0.004
+
+# scan
+export SCAN_CHAINS      ?= 16
+export SCAN_SWAP        ?= DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3 DFFHQx4:SDFHx4
+
+# placement
+export ROUTING_LAYERS   ?= M2-M7
+export PLACE_DENSITY    ?= 0.70
+export PLACE_SEED       ?= 1

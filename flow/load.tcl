@@ -1,0 +1,50 @@
+set platform $::env(PLATFORM_DIR)
+set libdir $platform/lib/NLDM
+set_thread_count $::env(FLOW_THREADS)
+
+# libraries, slow and fast
+define_corners ss ff
+foreach {corner suffix} {ss SS ff FF} {
+    foreach vt $::env(FLOW_VT) {
+        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            read_liberty -corner $corner $libdir/asap7sc7p5t_${group}_${vt}VT_${suffix}_nldm_${date}.lib.gz
+        }
+        read_liberty -corner $corner $libdir/asap7sc7p5t_SEQ_${vt}VT_${suffix}_nldm_220123.lib
+    }
+    foreach macro {fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64} {
+        read_liberty -corner $corner $libdir/$macro.lib
+    }
+}
+
+# design
+if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
+    read_db $::env(STAGE_INPUT)
+} else {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt $::env(FLOW_VT) {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro {fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64} {
+        read_lef $platform/lef/$macro.lef
+    }
+    read_verilog $::env(STAGE_INPUT)
+    link_design $::env(DESIGN_NAME)
+}
+
+# constraints and wire estimates
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_dont_use $::env(FLOW_DONT_USE)
+
+set block [ord::get_db_block]
+if {[llength [$block getTrackGrids]] > 0} {
+    set_routing_layers -signal $::env(ROUTING_LAYERS)
+}
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir
+
+proc save_stage {name} {
+    global stage_dir
+    write_db $stage_dir/$name.odb
+    write_def $stage_dir/$name.def
+}
