@@ -126,3 +126,31 @@ check-reset-x:
 	mkdir -p $(RESET_X_DIR)
 	$(call simulate,fde_reset_x_tb,$(RESET_X_SOURCES),$(RESET_X_DIR)/sim.log)
 	grep '^reset-x: pass' $(RESET_X_DIR)/sim.log
+
+# continuous integration
+# Steps run in order and each is logged; a failed step does not stop the
+# others unless a later step needs its result.
+CI_DIR := $(BUILD_DIR)/ci
+CI_SIGNOFF := signoff run signoff/$(TOP).toml
+PLACED_DEF := $(BUILD_DIR)/detail_place/detail_place.def
+
+.PHONY: ci check-selftest
+
+check-selftest:
+	! python3 checks/fanout.py tests/cases/checks/fanout_bad.v
+	! python3 checks/vt_share.py tests/cases/checks/vt_bad.v
+	! python3 checks/slack_gate.py tests/cases/checks/summary_bad.txt --stage placed --pending tests/cases/checks/pending_empty
+
+ci:
+	python3 checks/run_steps.py --log-dir $(CI_DIR) --stop-after synth,place \
+	    "model=python3 model/test_fde_model.py" \
+	    "check-selftest=$(MAKE) check-selftest" \
+	    "function=$(CI_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff-function" \
+	    "reset-x=$(MAKE) check-reset-x" \
+	    "synth=$(MAKE) synth" \
+	    "synth-checks=$(MAKE) synth-checks" \
+	    "equiv-synth=$(MAKE) equiv" \
+	    "place=$(MAKE) place" \
+	    "floorplan-check=$(MAKE) floorplan-check" \
+	    "slack-placed=python3 checks/slack_gate.py $(BUILD_DIR)/place_report/summary.txt --stage placed" \
+	    "early=$(CI_SIGNOFF) --early $(PLACED_DEF) --out $(CI_DIR)/signoff-early"
