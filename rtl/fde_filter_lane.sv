@@ -58,13 +58,16 @@ module fde_filter_lane #(
     );
   end
 
-  // digits and taps, copy c0 for the real tree and c1 for the imaginary tree
+  // digits and taps, copy c0 for the real tree and c1 for the imaginary tree,
+  // with sign copies c2 and c3 for the upper half of each row
   (* keep *) logic [3:0][7:0] one_c0;
   (* keep *) logic [3:0][7:0] one_c1;
   (* keep *) logic [3:0][7:0] two_c0;
   (* keep *) logic [3:0][7:0] two_c1;
   (* keep *) logic [3:0][7:0] negative_c0;
   (* keep *) logic [3:0][7:0] negative_c1;
+  (* keep *) logic [3:0][7:0] negative_c2;
+  (* keep *) logic [3:0][7:0] negative_c3;
   (* keep *) logic [63:0]     tap_c0;
   (* keep *) logic [63:0]     tap_c1;
 
@@ -75,6 +78,8 @@ module fde_filter_lane #(
     two_c1 <= operand_two;
     negative_c0 <= operand_negative;
     negative_c1 <= operand_negative;
+    negative_c2 <= operand_negative;
+    negative_c3 <= operand_negative;
     tap_c0 <= tap;
     tap_c1 <= tap;
   end
@@ -91,13 +96,14 @@ module fde_filter_lane #(
     .TREE_WIDTH (TREE_WIDTH),
     .NEGATE     (4'b1010)
   ) u_sum_i (
-    .multiplicand (tap_c0),
-    .one          (one_c0),
-    .two          (two_c0),
-    .negative     (negative_c0),
-    .addend       (HALF),
-    .sum          (rows_i_sum),
-    .carry        (rows_i_carry)
+    .multiplicand  (tap_c0),
+    .one           (one_c0),
+    .two           (two_c0),
+    .negative_low  (negative_c0),
+    .negative_high (negative_c2),
+    .addend        (HALF),
+    .sum           (rows_i_sum),
+    .carry         (rows_i_carry)
   );
 
   fde_multiply_sum #(
@@ -105,13 +111,14 @@ module fde_filter_lane #(
     .TREE_WIDTH (TREE_WIDTH),
     .NEGATE     (4'b0000)
   ) u_sum_q (
-    .multiplicand (tap_c1),
-    .one          ({one_c1[2], one_c1[3], one_c1[0], one_c1[1]}),
-    .two          ({two_c1[2], two_c1[3], two_c1[0], two_c1[1]}),
-    .negative     ({negative_c1[2], negative_c1[3], negative_c1[0], negative_c1[1]}),
-    .addend       (HALF),
-    .sum          (rows_q_sum),
-    .carry        (rows_q_carry)
+    .multiplicand  (tap_c1),
+    .one           ({one_c1[2], one_c1[3], one_c1[0], one_c1[1]}),
+    .two           ({two_c1[2], two_c1[3], two_c1[0], two_c1[1]}),
+    .negative_low  ({negative_c1[2], negative_c1[3], negative_c1[0], negative_c1[1]}),
+    .negative_high ({negative_c3[2], negative_c3[3], negative_c3[0], negative_c3[1]}),
+    .addend        (HALF),
+    .sum           (rows_q_sum),
+    .carry         (rows_q_carry)
   );
 
   // carry-save rows, without the carry bit 0 that is always zero

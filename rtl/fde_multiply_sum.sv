@@ -7,7 +7,8 @@ module fde_multiply_sum #(
   input  logic [PRODUCTS-1:0][WIDTH-1:0]   multiplicand,
   input  logic [PRODUCTS-1:0][WIDTH/2-1:0] one,
   input  logic [PRODUCTS-1:0][WIDTH/2-1:0] two,
-  input  logic [PRODUCTS-1:0][WIDTH/2-1:0] negative,
+  input  logic [PRODUCTS-1:0][WIDTH/2-1:0] negative_low,
+  input  logic [PRODUCTS-1:0][WIDTH/2-1:0] negative_high,
   input  logic [TREE_WIDTH-1:0]            addend,
   output logic [TREE_WIDTH-1:0]            sum,
   output logic [TREE_WIDTH-1:0]            carry
@@ -28,12 +29,13 @@ module fde_multiply_sum #(
       .TREE_WIDTH (TREE_WIDTH),
       .NEGATE     (NEGATE[p])
     ) u_rows (
-      .multiplicand (multiplicand[p]),
-      .one          (one[p]),
-      .two          (two[p]),
-      .negative     (negative[p]),
-      .rows         (rows[DIGITS*p +: DIGITS]),
-      .last_sign    (last_sign[p])
+      .multiplicand  (multiplicand[p]),
+      .one           (one[p]),
+      .two           (two[p]),
+      .negative_low  (negative_low[p]),
+      .negative_high (negative_high[p]),
+      .rows          (rows[DIGITS*p +: DIGITS]),
+      .last_sign     (last_sign[p])
     );
   end
 

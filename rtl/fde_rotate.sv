@@ -34,7 +34,8 @@ module fde_rotate #(
     .negative   (rot_negative[1])
   );
 
-  // input registers, copy c0 for the w_i tree and c1 for the w_q tree
+  // input registers, copy c0 for the w_i tree and c1 for the w_q tree, with
+  // sign copies c2 and c3 for the upper half of each row
   (* keep *) logic [15:0]     u_i_c0;
   (* keep *) logic [15:0]     u_i_c1;
   (* keep *) logic [15:0]     u_q_c0;
@@ -45,6 +46,8 @@ module fde_rotate #(
   (* keep *) logic [1:0][7:0] two_c1;
   (* keep *) logic [1:0][7:0] negative_c0;
   (* keep *) logic [1:0][7:0] negative_c1;
+  (* keep *) logic [1:0][7:0] negative_c2;
+  (* keep *) logic [1:0][7:0] negative_c3;
 
   always_ff @(posedge clk) begin
     u_i_c0 <= u_i;
@@ -57,6 +60,8 @@ module fde_rotate #(
     two_c1 <= rot_two;
     negative_c0 <= rot_negative;
     negative_c1 <= rot_negative;
+    negative_c2 <= rot_negative;
+    negative_c3 <= rot_negative;
   end
 
   // w_i = u_i c - u_q s and w_q = u_i s + u_q c, where the conjugate turns
@@ -71,13 +76,14 @@ module fde_rotate #(
     .TREE_WIDTH (TREE_WIDTH),
     .NEGATE     ({!CONJ, 1'b0})
   ) u_sum_i (
-    .multiplicand ({u_q_c0, u_i_c0}),
-    .one          (one_c0),
-    .two          (two_c0),
-    .negative     (negative_c0),
-    .addend       (HALF),
-    .sum          (rows_i_sum),
-    .carry        (rows_i_carry)
+    .multiplicand  ({u_q_c0, u_i_c0}),
+    .one           (one_c0),
+    .two           (two_c0),
+    .negative_low  (negative_c0),
+    .negative_high (negative_c2),
+    .addend        (HALF),
+    .sum           (rows_i_sum),
+    .carry         (rows_i_carry)
   );
 
   fde_multiply_sum #(
@@ -85,13 +91,14 @@ module fde_rotate #(
     .TREE_WIDTH (TREE_WIDTH),
     .NEGATE     ({1'b0, CONJ})
   ) u_sum_q (
-    .multiplicand ({u_q_c1, u_i_c1}),
-    .one          ({one_c1[0], one_c1[1]}),
-    .two          ({two_c1[0], two_c1[1]}),
-    .negative     ({negative_c1[0], negative_c1[1]}),
-    .addend       (HALF),
-    .sum          (rows_q_sum),
-    .carry        (rows_q_carry)
+    .multiplicand  ({u_q_c1, u_i_c1}),
+    .one           ({one_c1[0], one_c1[1]}),
+    .two           ({two_c1[0], two_c1[1]}),
+    .negative_low  ({negative_c1[0], negative_c1[1]}),
+    .negative_high ({negative_c3[0], negative_c3[1]}),
+    .addend        (HALF),
+    .sum           (rows_q_sum),
+    .carry         (rows_q_carry)
   );
 
   // carry-save rows, without the carry bit 0 that is always zero

@@ -92,7 +92,8 @@ module fde_update_lane #(
     half <= half_next;
   end
 
-  // booth digits of E, encoded in cycle 3, one copy for each tree
+  // booth digits of E, encoded in cycle 3, one copy for each tree, with sign
+  // copies c4 to c7 for the upper half of each row in trees 0 to 3
   logic [1:0][7:0] e_one;
   logic [1:0][7:0] e_two;
   logic [1:0][7:0] e_negative;
@@ -123,6 +124,10 @@ module fde_update_lane #(
   (* keep *) logic [1:0][7:0] e_negative_c1;
   (* keep *) logic [1:0][7:0] e_negative_c2;
   (* keep *) logic [1:0][7:0] e_negative_c3;
+  (* keep *) logic [1:0][7:0] e_negative_c4;
+  (* keep *) logic [1:0][7:0] e_negative_c5;
+  (* keep *) logic [1:0][7:0] e_negative_c6;
+  (* keep *) logic [1:0][7:0] e_negative_c7;
 
   always_ff @(posedge clk) begin
     e_one_c0 <= e_one;
@@ -137,6 +142,10 @@ module fde_update_lane #(
     e_negative_c1 <= e_negative;
     e_negative_c2 <= e_negative;
     e_negative_c3 <= e_negative;
+    e_negative_c4 <= e_negative;
+    e_negative_c5 <= e_negative;
+    e_negative_c6 <= e_negative;
+    e_negative_c7 <= e_negative;
   end
 
   // E conj(A) = (E_i A_i + E_q A_q, E_q A_i - E_i A_q), parts 0 and 1 for
@@ -149,13 +158,14 @@ module fde_update_lane #(
     .TREE_WIDTH (TREE_WIDTH),
     .NEGATE     (2'b00)
   ) u_sum_0 (
-    .multiplicand ({own_q_c0, own_i_c0}),
-    .one          (e_one_c0),
-    .two          (e_two_c0),
-    .negative     (e_negative_c0),
-    .addend       (TREE_WIDTH'(half)),
-    .sum          (rows_sum[0]),
-    .carry        (rows_carry[0])
+    .multiplicand  ({own_q_c0, own_i_c0}),
+    .one           (e_one_c0),
+    .two           (e_two_c0),
+    .negative_low  (e_negative_c0),
+    .negative_high (e_negative_c4),
+    .addend        (TREE_WIDTH'(half)),
+    .sum           (rows_sum[0]),
+    .carry         (rows_carry[0])
   );
 
   fde_multiply_sum #(
@@ -163,13 +173,14 @@ module fde_update_lane #(
     .TREE_WIDTH (TREE_WIDTH),
     .NEGATE     (2'b10)
   ) u_sum_1 (
-    .multiplicand ({own_q_c1, own_i_c1}),
-    .one          ({e_one_c1[0], e_one_c1[1]}),
-    .two          ({e_two_c1[0], e_two_c1[1]}),
-    .negative     ({e_negative_c1[0], e_negative_c1[1]}),
-    .addend       (TREE_WIDTH'(half)),
-    .sum          (rows_sum[1]),
-    .carry        (rows_carry[1])
+    .multiplicand  ({own_q_c1, own_i_c1}),
+    .one           ({e_one_c1[0], e_one_c1[1]}),
+    .two           ({e_two_c1[0], e_two_c1[1]}),
+    .negative_low  ({e_negative_c1[0], e_negative_c1[1]}),
+    .negative_high ({e_negative_c5[0], e_negative_c5[1]}),
+    .addend        (TREE_WIDTH'(half)),
+    .sum           (rows_sum[1]),
+    .carry         (rows_carry[1])
   );
 
   fde_multiply_sum #(
@@ -177,13 +188,14 @@ module fde_update_lane #(
     .TREE_WIDTH (TREE_WIDTH),
     .NEGATE     (2'b00)
   ) u_sum_2 (
-    .multiplicand ({w_q_c0, w_i_c0}),
-    .one          (e_one_c2),
-    .two          (e_two_c2),
-    .negative     (e_negative_c2),
-    .addend       (TREE_WIDTH'(half)),
-    .sum          (rows_sum[2]),
-    .carry        (rows_carry[2])
+    .multiplicand  ({w_q_c0, w_i_c0}),
+    .one           (e_one_c2),
+    .two           (e_two_c2),
+    .negative_low  (e_negative_c2),
+    .negative_high (e_negative_c6),
+    .addend        (TREE_WIDTH'(half)),
+    .sum           (rows_sum[2]),
+    .carry         (rows_carry[2])
   );
 
   fde_multiply_sum #(
@@ -191,13 +203,14 @@ module fde_update_lane #(
     .TREE_WIDTH (TREE_WIDTH),
     .NEGATE     (2'b10)
   ) u_sum_3 (
-    .multiplicand ({w_q_c1, w_i_c1}),
-    .one          ({e_one_c3[0], e_one_c3[1]}),
-    .two          ({e_two_c3[0], e_two_c3[1]}),
-    .negative     ({e_negative_c3[0], e_negative_c3[1]}),
-    .addend       (TREE_WIDTH'(half)),
-    .sum          (rows_sum[3]),
-    .carry        (rows_carry[3])
+    .multiplicand  ({w_q_c1, w_i_c1}),
+    .one           ({e_one_c3[0], e_one_c3[1]}),
+    .two           ({e_two_c3[0], e_two_c3[1]}),
+    .negative_low  ({e_negative_c3[0], e_negative_c3[1]}),
+    .negative_high ({e_negative_c7[0], e_negative_c7[1]}),
+    .addend        (TREE_WIDTH'(half)),
+    .sum           (rows_sum[3]),
+    .carry         (rows_carry[3])
   );
 
   // carry-save rows, without the carry bit 0 that is always zero
@@ -277,18 +290,18 @@ module fde_update_lane #(
 
     // Each level is written as two and-terms with a shift copy and a hold
     // copy of mu, so that no inverter doubles the load on either. Copy c0
-    // serves the lower output bits of the three widest levels and all of the
-    // others, copy c1 the upper bits of the three widest.
+    // serves the lower half of the output bits of every level and copy c1 the
+    // upper half.
     (* keep *) logic [4:0] shift_c0;
-    (* keep *) logic [4:2] shift_c1;
+    (* keep *) logic [4:0] shift_c1;
     (* keep *) logic [4:0] hold_c0;
-    (* keep *) logic [4:2] hold_c1;
+    (* keep *) logic [4:0] hold_c1;
 
     always_ff @(posedge clk) begin
       shift_c0 <= mu_delay[4];
-      shift_c1 <= mu_delay[4][4:2];
+      shift_c1 <= mu_delay[4];
       hold_c0 <= ~mu_delay[4];
-      hold_c1 <= ~mu_delay[4][4:2];
+      hold_c1 <= ~mu_delay[4];
     end
 
     assign value = total[part];
@@ -317,10 +330,18 @@ module fde_update_lane #(
         end
       end
       for (int j = 0; j < 18; j++) begin
-        level_2[j] = (hold_c0[1] & level_4[j]) | (shift_c0[1] & level_4[j+2]);
+        if (j < 9) begin
+          level_2[j] = (hold_c0[1] & level_4[j]) | (shift_c0[1] & level_4[j+2]);
+        end else begin
+          level_2[j] = (hold_c1[1] & level_4[j]) | (shift_c1[1] & level_4[j+2]);
+        end
       end
       for (int j = 0; j < 17; j++) begin
-        level_1[j] = (hold_c0[0] & level_2[j]) | (shift_c0[0] & level_2[j+1]);
+        if (j < 9) begin
+          level_1[j] = (hold_c0[0] & level_2[j]) | (shift_c0[0] & level_2[j+1]);
+        end else begin
+          level_1[j] = (hold_c1[0] & level_2[j]) | (shift_c1[0] & level_2[j+1]);
+        end
       end
     end
 
