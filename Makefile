@@ -51,6 +51,7 @@ DONT_USE := DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL* HB* *xp33_ASAP7*
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+FLOW_BUILD := $(BUILD_DIR)
 -include flow/flow.mk
 
 .DELETE_ON_ERROR:
