@@ -44,4 +44,10 @@ define simulate
 	$(SIM_RUN) --threads $(THREADS) --seed 1 --top $(1) $(2) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
 endef
 
+# netlist simulation with the kit's cell models: $(1) top, $(2) sources, $(3) log, $(4) plusargs
+# -nospecify leaves out the models' zero-delay paths and timing checks
+define simulate_gates
+	$(SIM_RUN) --threads $(THREADS) --seed 1 -nospecify --top $(1) $(2) $(4) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
+endef
+
 include tools/equiv.mk
