@@ -401,7 +401,9 @@ Requests that meet
    * - error buffer write and update read
      - a new error block's word ``2a + 1`` written before the update has
        issued step ``2a`` stops the update first, in the cycle of that word's
-       acceptance, with no step issued in that cycle.
+       acceptance, and the stopped update issues no step in that cycle. A
+       waiting block may start in that cycle's slot, under the start rule of
+       the specification.
    * - command slot and bin slot
      - a command replaces the bin of its slot. The order of slots is kept.
    * - freeze and a running update

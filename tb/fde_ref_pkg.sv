@@ -133,7 +133,7 @@ package fde_ref_pkg;
     int count_step[4];
     bit count_clear[4];
     int framing_events;
-    bit stop_before_slot;
+    bit overtaken_now;
     bit command_freeze;
     bit command_resume;
     bit command_tap_write;
@@ -416,9 +416,10 @@ package fde_ref_pkg;
         receiving_block.ey[index] = lo_cplx(data[63:32]);
         if (index[0]) begin
           receiving_block.odd_cycle[index >> 1] = cycle;
+          // the update ends before this cycle's slot, which may then start the newer block
           if (running && receiving_block != running_block && next_bin <= index - 1) begin
             stop_update("overtaken");
-            stop_before_slot = 1;
+            overtaken_now = 1;
           end
         end
       end
@@ -483,6 +484,7 @@ package fde_ref_pkg;
           drop(waiting_block, "stale");
           waiting_block = null;
         end else if (index <= LAG_LIMIT) begin
+          if (overtaken_now) note("start_at_overtake");
           if (cycle < last_step + DRAIN_CYCLES) note(last_update_complete ? "start_back_to_back" : "start_after_stop");
           if (!last_update_complete && cycle == last_step + RESTART_CYCLES) note("start_at_restart_limit");
           running = 1;
@@ -560,7 +562,7 @@ package fde_ref_pkg;
         history_run = 0;
         freeze = 1;
         note("freeze");
-      end else if (!stop_before_slot) begin
+      end else begin
         step_or_start(cycle, block, index);
       end
 
@@ -689,7 +691,7 @@ package fde_ref_pkg;
         count_clear[n] = 0;
       end
       framing_events = 0;
-      stop_before_slot = 0;
+      overtaken_now = 0;
       command_freeze = 0;
       command_resume = 0;
       command_tap_write = 0;

@@ -1136,6 +1136,24 @@ module fde_tb;
     wait_ebin_idle();
   endtask
 
+  // words and one slot at planned cycles, the slot in the cycle of the overtaking word, then slots at full rate
+  task automatic overtake_at_slot();
+    bin_item_t slot;
+    longint first;
+    int overtaking;
+    first = cycle + 4;
+    overtaking = model.next_bin + 1 + model.next_bin % 2;
+    send_error_block((model.slot_block - 1) & 15);
+    foreach (ebin_queue[w]) ebin_queue[w].at = first + w;
+    slot.cfg = 0;
+    slot.last_mode = LAST_AUTO;
+    slot.data = random_bin();
+    slot.at = first + overtaking;
+    bin_queue.push_back(slot);
+    bin_auto = 1;
+    boundary_reads(4, 160, slot.at);
+  endtask
+
   task automatic test_admission();
     int plan_age[12] = '{1, 1, 2, 2, 3, 3, 3, 2, 1, 2, 3, 1};
     int plan_index[12] = '{0, 60, 5, 110, 20, 100, 118, 120, 115, 127, 112, 40};
@@ -1193,6 +1211,15 @@ module fde_tb;
     wait_cycles(10);
     bin_auto = 1;
     wait_update_idle(3000);
+
+    // an overtaking word meets the slot in which the newer block may start
+    wait_slot(10);
+    send_error_block((model.slot_block - 2) & 15);
+    while (!(model.running && model.next_bin >= 20)) @(monitor_done);
+    bin_auto = 0;
+    wait_ebin_idle();
+    overtake_at_slot();
+    wait_update_idle(3000);
     send_command(reg_read(4));
     send_command(reg_read(5));
     require("start_age1", 2);
@@ -1208,6 +1235,7 @@ module fde_tb;
     require("start_after_stop", 1);
     require("start_at_restart_limit", 1);
     require("late_rotation_kept", 1);
+    require("start_at_overtake", 1);
     finish_run();
   endtask
 
