@@ -155,3 +155,57 @@ ci:
 	    "floorplan-check=$(MAKE) floorplan-check" \
 	    "slack-placed=python3 checks/slack_gate.py $(BUILD_DIR)/place_report/summary.txt --stage placed" \
 	    "early=$(CI_SIGNOFF) --early $(PLACED_DEF) --out $(CI_DIR)/signoff-early"
+
+# netlist simulation
+GATE_DIR ?= $(BUILD_DIR)/gate
+KIT_CELL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+OWN_CELL_MODELS := $(MACRO_MODELS) tb/cells/icg_model.v
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))' 2>/dev/null)
+
+# $(1) netlist, $(2) wrapper file
+define cell_wrappers
+	python3 checks/cell_models.py $(1) --kit $(KIT_CELL_DIR) --have $(OWN_CELL_MODELS) -o $(2)
+endef
+gate_sources = $(sort $(wildcard $(KIT_CELL_DIR)/asap7sc7p5t_*_RVT_*.v)) $(OWN_CELL_MODELS) $(1)
+
+.PHONY: placed-netlist check-scan check-scan-selftest check-latency
+
+# placed netlist, scan stitched
+PLACED_DB := $(BUILD_DIR)/detail_place/detail_place.odb
+PLACED_NETLIST := $(GATE_DIR)/placed/$(TOP).v
+
+placed-netlist:
+	mkdir -p $(dir $(PLACED_NETLIST))
+	NETLIST_DB=$(PLACED_DB) NETLIST_OUT=$(PLACED_NETLIST) $(PNR) checks/write_netlist.tcl \
+	    > $(dir $(PLACED_NETLIST))write_netlist.log 2>&1 || { tail -n 20 $(dir $(PLACED_NETLIST))write_netlist.log; exit 1; }
+
+# scan shift through every chain, with scan_en high
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_CHAIN_TABLE ?= $(BUILD_DIR)/scan_stitch/chains.tsv
+SCAN_DIR = $(GATE_DIR)/scan-$(notdir $(patsubst %/,%,$(dir $(SCAN_NETLIST))))
+
+check-scan: $(if $(filter $(PLACED_NETLIST),$(SCAN_NETLIST)),placed-netlist,$(SCAN_NETLIST))
+	mkdir -p $(SCAN_DIR)
+	awk -F'\t' -v chains=$(SCAN_CHAINS) '{count[$$1]++} END {for (c = 0; c < chains; c++) printf "%x\n", count[c]}' \
+	    $(SCAN_CHAIN_TABLE) > $(SCAN_DIR)/chain_lengths.hex
+	$(call cell_wrappers,$(SCAN_NETLIST),$(SCAN_DIR)/cell_wrappers.v)
+	$(call simulate_gates,fde_scan_tb,$(call gate_sources,$(SCAN_DIR)/cell_wrappers.v $(SCAN_NETLIST) tb/fde_scan_tb.sv),$(SCAN_DIR)/sim.log,+lengths=$(SCAN_DIR)/chain_lengths.hex)
+	grep -E '^scan: (chain|pass)' $(SCAN_DIR)/sim.log
+
+# the same check must fail on a copy of the placed netlist with two chain links swapped
+check-scan-selftest: placed-netlist
+	mkdir -p $(GATE_DIR)/swapped
+	python3 checks/swap_scan_links.py $(PLACED_NETLIST) $(SCAN_CHAIN_TABLE) $(GATE_DIR)/swapped/$(TOP).v
+	! $(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(GATE_DIR)/swapped/$(TOP).v
+	grep '^scan: FAIL' $(GATE_DIR)/scan-swapped/sim.log
+
+# latencies of the workload run on a netlist, with scan_en held at 0
+LATENCY_NETLIST ?= $(SYNTH_NETLIST)
+LATENCY_DIR = $(GATE_DIR)/latency-$(notdir $(patsubst %/,%,$(dir $(LATENCY_NETLIST))))
+
+check-latency: $(LATENCY_NETLIST)
+	$(if $(BENCH_FILES),,$(error design.json lists no bench files))
+	mkdir -p $(LATENCY_DIR)
+	$(call cell_wrappers,$(LATENCY_NETLIST),$(LATENCY_DIR)/cell_wrappers.v)
+	$(call simulate_gates,fde_tb,$(call gate_sources,$(LATENCY_DIR)/cell_wrappers.v $(LATENCY_NETLIST) $(BENCH_FILES)),$(LATENCY_DIR)/sim.log,+test=workload)
+	python3 checks/latency_figures.py $(LATENCY_DIR)/sim.log --limits signoff/$(TOP).limits.toml
