@@ -57,3 +57,21 @@ export SCAN_SWAP        ?= DFFHQNx1:SDFHx1 DFFHQNx2:SDFHx2 DFFHQNx3:SDFHx3 DFFHQ
 export ROUTING_LAYERS   ?= M2-M7
 export PLACE_DENSITY    ?= 0.70
 export PLACE_SEED       ?= 1
+export PORT_BUFFER      ?= BUFx2_ASAP7_75t_L
+
+# clock tree
+export CLOCK_WIRE_LAYER ?= M5
+export CLOCK_ROUTING_LAYERS ?= M4-M7
+export CTS_ROOT_BUFFER  ?= BUFx16f_ASAP7_75t_L
+export CTS_BUFFERS      ?= BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export CTS_MAX_SKEW     ?= 25
+export CTS_MACRO_CLOCK_PINS ?= clk rclk wclk
+export CTS_MACRO_GATE   ?= ICGx5_ASAP7_75t_L
+export CTS_MACRO_ADVANCE ?= 60
+export SETUP_MARGIN     ?= 10
+export HOLD_MARGIN      ?= 2
+
+# routing
+export ROUTE_THREADS    ?= 8
+# fill cells of each Vt, so that every gap matches the implant of its neighbours
+export FILL_CELLS       ?= DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5

@@ -1,5 +1,9 @@
 source $::env(FLOW_DIR)/load.tcl
 
+# every input port drives a buffer of its own, as the electrical rules ask;
+# the clock and the ports under case analysis are left out
+buffer_ports -inputs -buffer_cell $::env(PORT_BUFFER)
+
 # buffer trees for scan_en and the slew and load limits
 # repair leaves the nets of ports under case analysis alone, so the hold on
 # scan_en is lifted while its tree is built and put back after.

@@ -6,10 +6,15 @@ SYNTH_NETLIST ?= $(FLOW_BUILD)/synth/$(DESIGN_NAME).v
 FLOW_SDC      ?= constraints/$(DESIGN_NAME)_func.sdc
 OPENROAD      ?= openroad
 PICTURE       ?= runs/$(DESIGN_NAME)_placed.png
+ROUTED_PICTURE ?= runs/$(DESIGN_NAME)_routed.png
+SHIFT_SDC     ?= constraints/$(DESIGN_NAME)_shift.sdc
+KLAYOUT       ?= klayout
 
 export FLOW_DIR FLOW_SDC
 
-FLOW_STAGES   := floorplan pins macros tapcells pdn scan_swap global_place scan_stitch detail_place
+FLOW_STAGES   := floorplan pins macros tapcells pdn scan_swap global_place scan_stitch detail_place \
+                 cts groute fill droute
+TREE_STAGES   := groute fill droute final final_report
 FLOW_SETTINGS := $(shell sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' $(FLOW_DIR)/config.mk)
 
 # stage inputs
@@ -23,6 +28,13 @@ global_place_input := $(FLOW_BUILD)/scan_swap/scan_swap.odb
 scan_stitch_input  := $(FLOW_BUILD)/global_place/global_place.odb
 detail_place_input := $(FLOW_BUILD)/scan_stitch/scan_stitch.odb
 place_report_input := $(FLOW_BUILD)/detail_place/detail_place.odb
+cts_input          := $(FLOW_BUILD)/detail_place/detail_place.odb
+groute_input       := $(FLOW_BUILD)/cts/cts.odb
+fill_input         := $(FLOW_BUILD)/groute/groute.odb
+droute_input       := $(FLOW_BUILD)/fill/fill.odb
+final_input        := $(FLOW_BUILD)/droute/droute.odb
+final_report_input := $(FLOW_BUILD)/final/$(DESIGN_NAME).odb
+final_report_sdc   := $(SHIFT_SDC)
 
 floorplan_scripts  := plan_floorplan.py
 pins_scripts       := place_pins.py
@@ -36,21 +48,25 @@ place_report_scripts := region_density.py
 define flow_stamp
 $(FLOW_BUILD)/$(1)/inputs.md5: $($(1)_input) flow-force
 	@mkdir -p $$(@D)
-	@{ cat $($(1)_input) $(FLOW_SDC) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/$(1).tcl \
+	@{ cat $($(1)_input) $(FLOW_SDC) $($(1)_sdc) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/$(1).tcl \
 	     $(addprefix $(FLOW_DIR)/,$($(1)_scripts)) ; \
 	   echo '$(foreach v,$(FLOW_SETTINGS),$(v)=$($(v)))' ; } | md5sum > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 
+# stages behind the clock tree time it as built
+flow_env = STAGE_INPUT=$($(1)_input) STAGE_DIR=$(FLOW_BUILD)/$(1) \
+    $(if $(filter $(1),$(TREE_STAGES)),CLOCK_TREE_BUILT=1)
+
 define flow_stage
 $(FLOW_BUILD)/$(1)/$(1).odb: $(FLOW_BUILD)/$(1)/inputs.md5
-	STAGE_INPUT=$($(1)_input) STAGE_DIR=$(FLOW_BUILD)/$(1) \
+	$(call flow_env,$(1)) \
 	    $$(PNR) $(FLOW_DIR)/$(1).tcl > $(FLOW_BUILD)/$(1)/$(1).log 2>&1 \
 	    || { tail -n 40 $(FLOW_BUILD)/$(1)/$(1).log ; exit 1 ; }
 .PHONY: $(1)
 $(1): $(FLOW_BUILD)/$(1)/$(1).odb
 endef
-$(foreach stage,$(FLOW_STAGES) place_report,$(eval $(call flow_stamp,$(stage))))
+$(foreach stage,$(FLOW_STAGES) place_report final final_report,$(eval $(call flow_stamp,$(stage))))
 $(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(stage))))
 
 $(FLOW_BUILD)/place_report/timing.rpt: $(FLOW_BUILD)/place_report/inputs.md5
@@ -58,6 +74,51 @@ $(FLOW_BUILD)/place_report/timing.rpt: $(FLOW_BUILD)/place_report/inputs.md5
 	    PDN_SOURCES=$(FLOW_BUILD)/pdn/power_sources.tsv \
 	    $(PNR) $(FLOW_DIR)/place_report.tcl > $(FLOW_BUILD)/place_report/place_report.log 2>&1 \
 	    || { tail -n 40 $(FLOW_BUILD)/place_report/place_report.log ; exit 1 ; }
+
+# final database, netlist and GDS
+FINAL_BASE := $(FLOW_BUILD)/final/$(DESIGN_NAME)
+FINAL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,$(FLOW_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(foreach macro,fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+FINAL_CELL_GDS := $(foreach vt,$(FLOW_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FINAL_BASE).odb: $(FLOW_BUILD)/final/inputs.md5
+	$(call flow_env,final) \
+	    $(PNR) $(FLOW_DIR)/final.tcl > $(FLOW_BUILD)/final/final.log 2>&1 \
+	    || { tail -n 40 $(FLOW_BUILD)/final/final.log ; exit 1 ; }
+$(FINAL_BASE).def $(FINAL_BASE).v: $(FINAL_BASE).odb
+
+# the srams of the kit have no layout, so their cells stay empty
+$(FINAL_BASE).gds: $(FINAL_BASE).def $(FLOW_DIR)/merge_gds.py
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/merge_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd def_file=$(FINAL_BASE).def -rd lefs="$(FINAL_LEFS)" -rd gds="$(FINAL_CELL_GDS)" \
+	    -rd top=$(DESIGN_NAME) -rd allow_empty='fake.*' -rd out=$(FINAL_BASE).tmp.gds \
+	    > $(FLOW_BUILD)/final/merge_gds.log 2>&1 \
+	    || { tail -n 20 $(FLOW_BUILD)/final/merge_gds.log ; exit 1 ; }
+	mv $(FINAL_BASE).tmp.gds $@
+
+# timing of the final database in both modes
+$(FLOW_BUILD)/final_report/summary.txt: $(FLOW_BUILD)/final_report/inputs.md5
+	$(call flow_env,final_report) REPORT_MODE=func \
+	    $(PNR) $(FLOW_DIR)/final_report.tcl > $(FLOW_BUILD)/final_report/func.log 2>&1 \
+	    || { tail -n 40 $(FLOW_BUILD)/final_report/func.log ; exit 1 ; }
+	$(call flow_env,final_report) REPORT_MODE=shift FLOW_SDC=$(SHIFT_SDC) \
+	    $(PNR) $(FLOW_DIR)/final_report.tcl > $(FLOW_BUILD)/final_report/shift.log 2>&1 \
+	    || { tail -n 40 $(FLOW_BUILD)/final_report/shift.log ; exit 1 ; }
+
+$(ROUTED_PICTURE): $(FINAL_BASE).def $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/shrink_picture.py
+	@mkdir -p $(@D)
+	STAGE_INPUT=$(FINAL_BASE).def PICTURE=$(FLOW_BUILD)/final/routed.png PICTURE_LAYERS=routed \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(FLOW_DIR)/picture.tcl \
+	    > $(FLOW_BUILD)/final/picture.log 2>&1 \
+	    || { tail -n 20 $(FLOW_BUILD)/final/picture.log ; exit 1 ; }
+	python3 $(FLOW_DIR)/shrink_picture.py $(FLOW_BUILD)/final/routed.png $@
+
+.PHONY: route final final-report route-picture
+route: $(FINAL_BASE).gds $(FLOW_BUILD)/final_report/summary.txt
+final: $(FINAL_BASE).gds
+final-report: $(FLOW_BUILD)/final_report/summary.txt
+route-picture: $(ROUTED_PICTURE)
 
 # the picture is drawn at full size and then halved into a small palette image
 $(PICTURE): $(FLOW_BUILD)/detail_place/detail_place.odb $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/shrink_picture.py
@@ -79,3 +140,4 @@ floorplan-check: $(FLOW_BUILD)/detail_place/detail_place.odb
 	python3 checks/floorplan_check.py --def $(FLOW_BUILD)/detail_place/detail_place.def \
 	    --chains $(FLOW_BUILD)/scan_stitch/chains.tsv --config $(FLOW_DIR)/config.mk \
 	    --limits signoff/$(DESIGN_NAME).limits.toml --lef $(FLOW_LEFS)
+include $(FLOW_DIR)/views.mk

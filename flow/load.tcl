@@ -32,13 +32,22 @@ if {[file extension $::env(STAGE_INPUT)] eq ".odb"} {
 }
 
 # constraints and wire estimates
-read_sdc $::env(FLOW_SDC)
+# Behind the tree the port budgets count from the mean clock arrival, which
+# the sdc reads off the timer, so the wires are estimated before it is read.
+set block [ord::get_db_block]
 source $platform/setRC.tcl
 set_dont_use $::env(FLOW_DONT_USE)
-
-set block [ord::get_db_block]
 if {[llength [$block getTrackGrids]] > 0} {
-    set_routing_layers -signal $::env(ROUTING_LAYERS)
+    set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_ROUTING_LAYERS)
+}
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+    set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+    estimate_parasitics -placement
+}
+read_sdc $::env(FLOW_SDC)
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set_propagated_clock [all_clocks]
 }
 set stage_dir $::env(STAGE_DIR)
 file mkdir $stage_dir

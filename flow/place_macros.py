@@ -6,7 +6,12 @@ import re
 import sys
 
 SITE = 0.054
-ROW = 0.27
+# the macro pins lie on a 0.048 um grid from the macro's origin, so a macro
+# whose y is a multiple of both that and the row height has its pins on M4 tracks
+PIN_ROWS = 2.16
+# the srams are obstructed on M1 to M4 up to their edges, and two of them
+# closer than the M4 spacing are a routing violation
+BACK_GAP = 2 * SITE
 
 
 def env(name):
@@ -51,8 +56,10 @@ class Macro:
 
 
 class Strapping:
-    def __init__(self, core_llx):
+    def __init__(self, core_llx, core_urx):
         self.width = env("PDN_M9_WIDTH")
+        # the grid drops a strap that would reach past the core's east edge
+        self.last = core_urx
         self.step = env("PDN_M9_PITCH") / 2
         self.origin = core_llx + env("PDN_M9_OFFSET") - self.width / 2
 
@@ -61,6 +68,8 @@ class Strapping:
         result = []
         for index in range(first, first + int(width / self.step) + 3):
             start = self.origin + index * self.step
+            if start + self.width > self.last + 1e-6:
+                continue
             overlap = min(start + self.width, x + width) - max(start, x)
             if overlap > 0:
                 result.append(overlap)
@@ -111,7 +120,7 @@ def main():
     halo = env("MACRO_HALO")
     channel = env("MACRO_PIN_CHANNEL")
     gap = env("MACRO_COLUMN_GAP")
-    straps = Strapping(core_llx)
+    straps = Strapping(core_llx, core_urx)
     height = core_ury - core_lly
     centre_y = (core_lly + core_ury) / 2
 
@@ -131,7 +140,7 @@ def main():
         row.sort(key=lambda m: (-m.lean, m.name))
         row[0].face("west")
         row[1].face("east")
-    group_width = math.ceil(sum(m.width for m in rows[0]) / SITE) * SITE
+    group_width = math.ceil((sum(m.width for m in rows[0]) + BACK_GAP) / SITE) * SITE
 
     # column position from the unit areas, so that both halves fill alike
     west_area = sum(areas.get(unit, 0.0) for unit in west_units)
@@ -149,11 +158,11 @@ def main():
     centre_x = column_left + group_width / 2
 
     # history group at the centre
-    top_row_y = snap(centre_y, core_lly, ROW)
-    bottom_row_y = top_row_y - rows[1][0].height
+    top_row_y = snap(centre_y + PIN_ROWS / 2, 0.0, PIN_ROWS)
+    bottom_row_y = top_row_y - PIN_ROWS - rows[1][0].height
     for row, y in ((rows[0], top_row_y), (rows[1], bottom_row_y)):
         row[0].x, row[0].y = column_left, y
-        row[1].x, row[1].y = snap(column_left + row[0].width + SITE / 2, column_left, SITE), y
+        row[1].x, row[1].y = snap(column_left + row[0].width + BACK_GAP, column_left, SITE), y
     group_top = top_row_y + rows[0][0].height
 
     # tap pairs: X lane north, Y lane south, centred on their half
@@ -165,8 +174,8 @@ def main():
             bottom = max(middle - tap_height / 2, group_top + gap)
         else:
             bottom = min(middle - tap_height / 2, bottom_row_y - gap - tap_height)
-        bottom = snap(bottom, core_lly, ROW)
-        spacing = 0.0 if pair[0].pin_side == "west" and pair[1].pin_side == "east" else channel
+        bottom = snap(bottom, 0.0, PIN_ROWS)
+        spacing = BACK_GAP if pair[0].pin_side == "west" and pair[1].pin_side == "east" else channel
         left = straps.align(centre_x - (pair_width + spacing) / 2, pair[0].width, core_llx)
         pair[0].x, pair[0].y = left, bottom
         right = snap(left + pair[0].width + spacing + SITE / 2, core_llx, SITE)
@@ -179,7 +188,7 @@ def main():
         macro.face("west")
         flush = core_urx - macro.width
         macro.x = straps.align(snap(flush, core_llx, SITE) - SITE, macro.width, core_llx, high=flush)
-        macro.y = snap(centre_y + sign * height / 4 - macro.height / 2, core_lly, ROW)
+        macro.y = snap(centre_y + sign * height / 4 - macro.height / 2, 0.0, PIN_ROWS)
 
     # pin channels: kept for pin access and the hold buffers that repair adds later
     blockages = []
