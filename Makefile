@@ -93,8 +93,17 @@ early: $(SYNTH_NETLIST)
 signoff-design:
 	signoff run signoff/$(TOP).toml --only lock,design
 
+# the whole sign-off, then the project's own checks of what it does not measure
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml
+	python3 checks/run_steps.py --log-dir $(BUILD_DIR)/own-checks \
+	    "reset-x=$(MAKE) check-reset-x" \
+	    "scan=$(MAKE) check-scan SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v" \
+	    "latency=$(MAKE) check-latency LATENCY_NETLIST=$(FINAL_DIR)/$(TOP).v" \
+	    "fanout=python3 checks/fanout.py $(FINAL_DIR)/$(TOP).v" \
+	    "slvt=python3 checks/vt_share.py $(FINAL_DEF)" \
+	    "floorplan=$(MAKE) floorplan-check" \
+	    "views=$(MAKE) views views-check"
 
 clean-synth:
 	rm -rf $(SYNTH_DIR) $(STAMP_DIR)/synth.md5
@@ -143,7 +152,7 @@ check-selftest:
 	! python3 checks/slack_gate.py tests/cases/checks/summary_bad.txt --stage placed --pending tests/cases/checks/pending_empty
 
 ci:
-	python3 checks/run_steps.py --log-dir $(CI_DIR) --stop-after synth,place \
+	python3 checks/run_steps.py --log-dir $(CI_DIR) --stop-after synth,place,route \
 	    "model=python3 model/test_fde_model.py" \
 	    "check-selftest=$(MAKE) check-selftest" \
 	    "function=$(CI_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff-function" \
@@ -154,7 +163,15 @@ ci:
 	    "place=$(MAKE) place" \
 	    "floorplan-check=$(MAKE) floorplan-check" \
 	    "slack-placed=python3 checks/slack_gate.py $(BUILD_DIR)/place_report/summary.txt --stage placed" \
-	    "early=$(CI_SIGNOFF) --early $(PLACED_DEF) --out $(CI_DIR)/signoff-early"
+	    "early=$(CI_SIGNOFF) --early $(PLACED_DEF) --out $(CI_DIR)/signoff-early" \
+	    "route=$(MAKE) route" \
+	    "slack-routed=python3 checks/slack_gate.py $(BUILD_DIR)/final_report/summary.txt --stage routed" \
+	    "layout=$(CI_SIGNOFF) --only placement,macros,grid,routing --out $(CI_DIR)/signoff-layout" \
+	    "final-checks=python3 checks/fanout.py $(FINAL_DIR)/$(TOP).v && python3 checks/vt_share.py $(FINAL_DEF)" \
+	    "equiv-final=$(MAKE) equiv EQUIV_NETLIST=$(FINAL_DIR)/$(TOP).v" \
+	    "scan-final=$(MAKE) check-scan SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v" \
+	    "latency-final=$(MAKE) check-latency LATENCY_NETLIST=$(FINAL_DIR)/$(TOP).v" \
+	    "views=$(MAKE) views views-check"
 
 # netlist simulation
 GATE_DIR ?= $(BUILD_DIR)/gate
