@@ -9,13 +9,13 @@ export FLOW_DONT_USE    ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* S
 export SITE             ?= asap7sc7p5t
 
 # floorplan
-# until the outline is frozen CORE_WIDTH and CORE_HEIGHT stay empty, and the
-# core is sized from the cell area at CORE_UTILIZATION.
+# the outline is frozen at the size that the cell area gave at 66% utilization;
+# CORE_UTILIZATION and CORE_ASPECT size the core only while these two are empty
 export CORE_UTILIZATION ?= 66
 export CORE_ASPECT      ?= 1.5
 export CORE_MARGIN      ?= 2.16
-export CORE_WIDTH       ?=
-export CORE_HEIGHT      ?=
+export CORE_WIDTH       ?= 122.418
+export CORE_HEIGHT      ?= 183.600
 
 # pins
 export PIN_LAYER_SIDE   ?= M4

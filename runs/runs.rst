@@ -1,0 +1,55 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at SS (setup) and FF
+(hold) in mode func. Figures that rest on the typical-only SRAM views are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - state
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - `first synthesis <first_synthesis.rst>`_
+     - bf0481c and working tree
+     - synthesis
+     - 0 (estimate)
+     - 0
+     -
+     -
+     -
+     - 13,333 with macros
+   * - `first placement <first_placement.rst>`_
+     - 8ac68c1 and working tree
+     - detailed placement, ideal clocks
+     - +11.2
+     - 0
+     - -11.1
+     - 0
+     -
+     - 11,743 cells
+   * - continuous integration trial
+     - 5a034ce
+     - detailed placement
+     - +12.4
+     - 0
+     - -11.2
+     - 0
+     -
+     - 11,932 cells
+   * - `first route and sign-off <first_signoff.rst>`_
+     - d8fdfe2
+     - GDS, whole sign-off
+     - +25.5
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 12,358 cells, 3,036 macros
