@@ -44,7 +44,10 @@ def main():
     if errors:
         sys.exit(1)
 
-    merged.write(out)
+    # no time stamps, so that the same database always streams to the same file
+    options = pya.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(out, options)
     print(f"merge_gds: {out} with {merged.cells()} cells")
 
 

@@ -44,6 +44,15 @@ estimates.
      - 0
      -
      - 11,932 cells
+   * - `clock tree and first detailed route <clock_tree_and_routing.rst>`_
+     - 04cd0d9 and working tree
+     - GDS, sign-off layout checks
+     - +24.9
+     - 0
+     - +3.6
+     - 0
+     - 0 router markers
+     - 12,361 cells, 3,036 macros
    * - `first route and sign-off <first_signoff.rst>`_
      - d8fdfe2
      - GDS, whole sign-off
