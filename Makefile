@@ -93,17 +93,21 @@ early: $(SYNTH_NETLIST)
 signoff-design:
 	signoff run signoff/$(TOP).toml --only lock,design
 
+# the project's own checks of the final netlist and layout, shared by ci and signoff
+FINAL_CHECKS = \
+	"fanout=python3 checks/fanout.py $(FINAL_DIR)/$(TOP).v" \
+	"slvt=python3 checks/vt_share.py $(FINAL_DEF)" \
+	"scan=$(MAKE) check-scan SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v" \
+	"latency=$(MAKE) check-latency LATENCY_NETLIST=$(FINAL_DIR)/$(TOP).v" \
+	"views=$(MAKE) views views-check"
+
 # the whole sign-off, then the project's own checks of what it does not measure
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml
 	python3 checks/run_steps.py --log-dir $(BUILD_DIR)/own-checks \
 	    "reset-x=$(MAKE) check-reset-x" \
-	    "scan=$(MAKE) check-scan SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v" \
-	    "latency=$(MAKE) check-latency LATENCY_NETLIST=$(FINAL_DIR)/$(TOP).v" \
-	    "fanout=python3 checks/fanout.py $(FINAL_DIR)/$(TOP).v" \
-	    "slvt=python3 checks/vt_share.py $(FINAL_DEF)" \
 	    "floorplan=$(MAKE) floorplan-check" \
-	    "views=$(MAKE) views views-check"
+	    $(FINAL_CHECKS)
 
 clean-synth:
 	rm -rf $(SYNTH_DIR) $(STAMP_DIR)/synth.md5
@@ -167,11 +171,8 @@ ci:
 	    "route=$(MAKE) route" \
 	    "slack-routed=python3 checks/slack_gate.py $(BUILD_DIR)/final_report/summary.txt --stage routed" \
 	    "layout=$(CI_SIGNOFF) --only placement,macros,grid,routing --out $(CI_DIR)/signoff-layout" \
-	    "final-checks=python3 checks/fanout.py $(FINAL_DIR)/$(TOP).v && python3 checks/vt_share.py $(FINAL_DEF)" \
 	    "equiv-final=$(MAKE) equiv EQUIV_NETLIST=$(FINAL_DIR)/$(TOP).v" \
-	    "scan-final=$(MAKE) check-scan SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v" \
-	    "latency-final=$(MAKE) check-latency LATENCY_NETLIST=$(FINAL_DIR)/$(TOP).v" \
-	    "views=$(MAKE) views views-check"
+	    $(FINAL_CHECKS)
 
 # netlist simulation
 GATE_DIR ?= $(BUILD_DIR)/gate
