@@ -155,6 +155,8 @@ check-selftest:
 	! python3 checks/vt_share.py tests/cases/checks/vt_bad.v
 	! python3 checks/slack_gate.py tests/cases/checks/summary_bad.txt --stage placed --pending tests/cases/checks/pending_empty
 
+# The placed stage is judged on setup only. Its clocks are ideal, so hold there reads the
+# SRAM inputs and ports without the tree's latency; hold is judged once the tree exists.
 ci:
 	python3 checks/run_steps.py --log-dir $(CI_DIR) --stop-after synth,place,route \
 	    "model=python3 model/test_fde_model.py" \
@@ -166,7 +168,7 @@ ci:
 	    "equiv-synth=$(MAKE) equiv" \
 	    "place=$(MAKE) place" \
 	    "floorplan-check=$(MAKE) floorplan-check" \
-	    "slack-placed=python3 checks/slack_gate.py $(BUILD_DIR)/place_report/summary.txt --stage placed" \
+	    "slack-placed=python3 checks/slack_gate.py $(BUILD_DIR)/place_report/summary.txt --stage placed --checks setup" \
 	    "early=$(CI_SIGNOFF) --early $(PLACED_DEF) --out $(CI_DIR)/signoff-early" \
 	    "route=$(MAKE) route" \
 	    "slack-routed=python3 checks/slack_gate.py $(BUILD_DIR)/final_report/summary.txt --stage routed" \

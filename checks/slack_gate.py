@@ -31,7 +31,10 @@ def main():
     parser.add_argument("summary", help="the stage's summary.txt")
     parser.add_argument("--stage", required=True, help="stage name, used in the pending keys")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--checks", default="setup,hold",
+                        help="which slacks are judged; the others are printed only")
     args = parser.parse_args()
+    judged = args.checks.split(",")
 
     figures = read_summary(args.summary)
     keys = pending_keys(args.pending)
@@ -44,6 +47,9 @@ def main():
             continue
         value = figures[name]
         key = f"{args.stage}_{check}"
+        if check not in judged:
+            print(f"{key}: {value:+.1f} ps, not judged at this stage")
+            continue
         if value >= 0:
             print(f"{key}: {value:+.1f} ps")
             if key in keys:

@@ -57,3 +57,7 @@ max = 13
 [[goal]]
 figure = "bench_error_path_cycles"
 max = 10
+
+[[goal]]
+figure = "die_area_um2"
+max = 23817

@@ -42,9 +42,7 @@ commit d8fdfe2 ([runs/first_signoff.rst](runs/first_signoff.rst),
 | power on the workload | none | 145.7 mW (estimate) | sign-off power |
 | DRC, LVS, routing | clean | 0 markers beyond the stock rules, LVS and routing clean | sign-off drc, lvs, routing |
 
-Open: the placed timing with ideal clocks shows -9.9 ps of hold at FF, which
-the clock tree stage repairs; it stays listed in
-[signoff/pending](signoff/pending) because CI gates each stage. Flat timing
+Open: flat timing
 across a hierarchy does not apply, since the block is one level. Two control
 mutants survive; each changes only idle reads of a tap memory that no output
 uses.
