@@ -42,9 +42,12 @@ export PDN_M9_PITCH     ?= 5.4
 export PDN_M9_OFFSET    ?= 1.0
 export PDN_MACRO_HALO   ?= 1.08
 export PDN_STACK_CUTS   ?= 2
-export PDN_MACRO_CUTS   ?= 4
+export PDN_MACRO_CUTS   ?= 12
 export PDN_CUT_PITCH    ?= 0.114
-export PDN_FEED_PITCH   ?= 25
+# the modem feeds the straps from Pad-layer lines that cross the block east to
+# west, one line of each net every PDN_FEED_PITCH, the two nets half a pitch apart
+export PDN_FEED_PITCH   ?= 22.95
+export PDN_FEED_WIDTH   ?= 4.0
 export PDN_SUPPLY       ?= 0.7
 export PDN_CELL_POWER   ?= 0.110
 export PDN_MACRO_POWER  ?= 0.004
@@ -67,9 +70,11 @@ export CTS_BUFFERS      ?= BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75
 export CTS_MAX_SKEW     ?= 25
 export CTS_MACRO_CLOCK_PINS ?= clk rclk wclk
 export CTS_MACRO_GATE   ?= ICGx5_ASAP7_75t_L
-export CTS_MACRO_ADVANCE ?= 60
+export CTS_MACRO_BUFFER ?= BUFx12f_ASAP7_75t_L
 export SETUP_MARGIN     ?= 10
-export HOLD_MARGIN      ?= 2
+# hold is repaired only where it misses the margin, and only up to it; the
+# margin allows for a top, where hold reads a few ps worse than in the block
+export HOLD_MARGIN      ?= 10
 
 # routing
 export ROUTE_THREADS    ?= 8

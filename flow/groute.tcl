@@ -10,7 +10,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -hold_missed_only -hold_beyond 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
 check_placement -verbose

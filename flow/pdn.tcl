@@ -28,31 +28,4 @@ add_pdn_connect -grid macros -layers {M4 M9} -max_columns $::env(PDN_MACRO_CUTS)
 
 pdngen -failed_via_report $stage_dir/failed_vias.rpt
 
-# feed points: every M9 strap at the feed pitch, as a table and as sign-off sources
-set feed_pitch $::env(PDN_FEED_PITCH)
-set dbu [$block getDefUnits]
-set sources [open $stage_dir/power_sources.tsv w]
-set toml [open $stage_dir/power_sources.toml w]
-foreach net_name {VDD VSS} {
-    set points {}
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-            set y_low [expr {double([$box yMin]) / $dbu}]
-            set y_high [expr {double([$box yMax]) / $dbu}]
-            set count [expr {int(ceil(($y_high - $y_low) / $feed_pitch))}]
-            set step [expr {($y_high - $y_low) / $count}]
-            for {set index 0} {$index < $count} {incr index} {
-                set y [expr {$y_low + ($index + 0.5) * $step}]
-                puts $sources [format "%s\tM9\t%.3f\t%.3f" $net_name $x $y]
-                lappend points [format {["M9", %.3f, %.3f]} $x $y]
-            }
-        }
-    }
-    puts $toml "sources.$net_name = \[[join $points {, }]\]"
-}
-close $sources
-close $toml
-
 save_stage pdn
