@@ -131,7 +131,7 @@ equiv: $(EQUIV_NETLIST)
 
 # four-state reset check
 RESET_X_RTL ?= rtl
-RESET_X_DIR := $(BUILD_DIR)/reset_x
+RESET_X_DIR ?= $(BUILD_DIR)/reset_x
 RESET_X_SOURCES = $(patsubst rtl/%,$(RESET_X_RTL)/%,$(RTL_FILES)) $(wildcard $(RESET_X_RTL)/sram/*.v) \
 	tb/cells/icg_model.v tb/fde_reset_x_tb.sv
 
@@ -150,10 +150,28 @@ PLACED_DEF := $(BUILD_DIR)/detail_place/detail_place.def
 
 .PHONY: ci check-selftest
 
+# own checks on bad inputs
+SELFTEST_DIR := $(BUILD_DIR)/selftest
+EXPECT_FAILURE = python3 checks/expect_failure.py --name $(1) --output $(SELFTEST_DIR)/$(1).txt
+CASES := tests/cases/checks
+
 check-selftest:
-	! python3 checks/fanout.py tests/cases/checks/fanout_bad.v
-	! python3 checks/vt_share.py tests/cases/checks/vt_bad.v
-	! python3 checks/slack_gate.py tests/cases/checks/summary_bad.txt --stage placed --pending tests/cases/checks/pending_empty
+	$(call EXPECT_FAILURE,fanout) --expect '^ +25  u_filter_x\.operand_reg$$' --expect '^FANOUT FAIL$$' \
+	    python3 checks/fanout.py $(CASES)/fanout_bad.v
+	$(call EXPECT_FAILURE,slvt) --expect '^SLVT share 66\.7% \(limit 32%\)$$' --expect '^VT FAIL$$' \
+	    python3 checks/vt_share.py $(CASES)/vt_bad.v
+	$(call EXPECT_FAILURE,slack-placed) --expect '^SLACK FAIL: placed_setup -3\.0 ps is not listed' \
+	    python3 checks/slack_gate.py $(CASES)/summary_bad.txt --stage placed --checks setup --pending $(CASES)/pending_empty
+	$(call EXPECT_FAILURE,slack-routed) --expect '^SLACK FAIL: routed_hold -2\.5 ps is not listed' \
+	    python3 checks/slack_gate.py $(CASES)/summary_bad_hold.txt --stage routed --pending $(CASES)/pending_empty
+	$(call EXPECT_FAILURE,latency-figures) --expect '^error_path_cycles +11  limit 10  over$$' \
+	    --expect '^latency: FAIL, error_path_cycles over$$' \
+	    python3 checks/latency_figures.py $(CASES)/bench_over.txt --limits signoff/$(TOP).limits.toml
+	python3 tests/faults/unreset_valid.py rtl $(SELFTEST_DIR)/unreset_valid/rtl
+	$(call EXPECT_FAILURE,reset-x) --status 2 --search $(SELFTEST_DIR)/unreset_valid/sim.log \
+	    --expect 'err_valid is x, expected 0' --expect 'reset-x: fail, [0-9]+ errors' \
+	    $(MAKE) --no-print-directory check-reset-x RESET_X_RTL=$(SELFTEST_DIR)/unreset_valid/rtl \
+	    RESET_X_DIR=$(SELFTEST_DIR)/unreset_valid
 
 # The placed stage is judged on setup only. Its clocks are ideal, so hold there reads the
 # SRAM inputs and ports without the tree's latency; hold is judged once the tree exists.
