@@ -206,7 +206,7 @@ define cell_wrappers
 endef
 gate_sources = $(sort $(wildcard $(KIT_CELL_DIR)/asap7sc7p5t_*_RVT_*.v)) $(OWN_CELL_MODELS) $(1)
 
-.PHONY: placed-netlist check-scan check-scan-selftest check-latency
+.PHONY: placed-netlist check-scan check-scan-selftest check-latency check-latency-selftest
 
 # placed netlist, scan stitched
 PLACED_DB := $(BUILD_DIR)/detail_place/detail_place.odb
@@ -234,8 +234,8 @@ check-scan: $(if $(filter $(PLACED_NETLIST),$(SCAN_NETLIST)),placed-netlist,$(SC
 check-scan-selftest: placed-netlist
 	mkdir -p $(GATE_DIR)/swapped
 	python3 checks/swap_scan_links.py $(PLACED_NETLIST) $(SCAN_CHAIN_TABLE) $(GATE_DIR)/swapped/$(TOP).v
-	! $(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(GATE_DIR)/swapped/$(TOP).v
-	grep '^scan: FAIL' $(GATE_DIR)/scan-swapped/sim.log
+	$(call EXPECT_FAILURE,scan) --status 2 --search $(GATE_DIR)/scan-swapped/sim.log --expect '^scan: FAIL' \
+	    $(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(GATE_DIR)/swapped/$(TOP).v
 
 # latencies of the workload run on a netlist, with scan_en held at 0
 LATENCY_NETLIST ?= $(SYNTH_NETLIST)
@@ -247,3 +247,14 @@ check-latency: $(LATENCY_NETLIST)
 	$(call cell_wrappers,$(LATENCY_NETLIST),$(LATENCY_DIR)/cell_wrappers.v)
 	$(call simulate_gates,fde_tb,$(call gate_sources,$(LATENCY_DIR)/cell_wrappers.v $(LATENCY_NETLIST) $(BENCH_FILES)),$(LATENCY_DIR)/sim.log,+test=workload)
 	python3 checks/latency_figures.py $(LATENCY_DIR)/sim.log --limits signoff/$(TOP).limits.toml
+
+# the same run must fail on a copy of the final netlist with two register stages on the err_ stream
+LATENCY_FAULT_NETLIST := $(BUILD_DIR)/faults/error_stages/$(TOP).v
+
+check-latency-selftest: $(FINAL_DIR)/$(TOP).v
+	python3 tests/faults/delay_errors.py $< $(LATENCY_FAULT_NETLIST) --top $(TOP) --stream err --stages 2
+	$(call EXPECT_FAILURE,latency) --status 2 --search $(GATE_DIR)/latency-error_stages/sim.log \
+	    --expect 'error_path_cycles [0-9]+ exceeds 10' \
+	    $(MAKE) --no-print-directory check-latency LATENCY_NETLIST=$(LATENCY_FAULT_NETLIST)
+	$(call EXPECT_FAILURE,latency-log) --expect '^latency: FAIL, bench verdict: BENCH FAIL, error_path_cycles over$$' \
+	    python3 checks/latency_figures.py $(GATE_DIR)/latency-error_stages/sim.log --limits signoff/$(TOP).limits.toml
