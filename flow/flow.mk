@@ -129,15 +129,32 @@ $(PICTURE): $(FLOW_BUILD)/detail_place/detail_place.odb $(FLOW_DIR)/picture.tcl 
 	    || { tail -n 20 $(FLOW_BUILD)/detail_place/picture.log ; exit 1 ; }
 	python3 $(FLOW_DIR)/shrink_picture.py $(FLOW_BUILD)/detail_place/placed.png $@
 
-.PHONY: place place-picture floorplan-check
+.PHONY: place place-picture floorplan-check floorplan-check-selftest
 place: $(FLOW_BUILD)/place_report/timing.rpt
 place-picture: $(PICTURE)
 
 FLOW_LEFS := $(foreach vt,$(FLOW_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(foreach macro,fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 
+FLOORPLAN_CHECK_ARGS = --chains $(FLOW_BUILD)/scan_stitch/chains.tsv --config $(FLOW_DIR)/config.mk \
+    --limits signoff/$(DESIGN_NAME).limits.toml --lef $(FLOW_LEFS)
+
 floorplan-check: $(FLOW_BUILD)/detail_place/detail_place.odb
-	python3 checks/floorplan_check.py --def $(FLOW_BUILD)/detail_place/detail_place.def \
-	    --chains $(FLOW_BUILD)/scan_stitch/chains.tsv --config $(FLOW_DIR)/config.mk \
-	    --limits signoff/$(DESIGN_NAME).limits.toml --lef $(FLOW_LEFS)
+	python3 checks/floorplan_check.py --def $(FLOW_BUILD)/detail_place/detail_place.def $(FLOORPLAN_CHECK_ARGS)
+
+# the check must reject copies of the placed DEF with a macro flipped, a macro one row off
+# its keep-out and a west pin on the north edge
+FLOORPLAN_FAULTS := $(FLOW_BUILD)/faults/floorplan
+floorplan_expect = python3 checks/expect_failure.py --name floorplan-$(1) --output $(FLOORPLAN_FAULTS)/$(1).txt \
+    --expect '^floorplan check: FAIL$$'
+
+floorplan-check-selftest: $(FLOW_BUILD)/detail_place/detail_place.odb
+	python3 tests/faults/floorplan_faults.py $(FLOW_BUILD)/detail_place/detail_place.def $(FLOORPLAN_FAULTS) \
+	    --macro u_hist0.u_macro --pin 'bin_x_i[0]'
+	$(call floorplan_expect,flipped) --expect '^fault: u_hist0\.u_macro orientation S: pins on M4 need R0 or MY$$' \
+	    python3 checks/floorplan_check.py --def $(FLOORPLAN_FAULTS)/flipped.def $(FLOORPLAN_CHECK_ARGS)
+	$(call floorplan_expect,shifted) --expect '^fault: a row at y=\S+ enters the keep-out of u_hist0\.u_macro$$' \
+	    python3 checks/floorplan_check.py --def $(FLOORPLAN_FAULTS)/shifted.def $(FLOORPLAN_CHECK_ARGS)
+	$(call floorplan_expect,pin_north) --expect '^fault: pin bin_x_i\[0\] on the north edge, expected west$$' \
+	    python3 checks/floorplan_check.py --def $(FLOORPLAN_FAULTS)/pin_north.def $(FLOORPLAN_CHECK_ARGS)
 include $(FLOW_DIR)/views.mk
