@@ -18,3 +18,15 @@ define prove_equivalence
 	    $(EQUIV_RUN) job.yaml > eqcheck.out 2>&1; status=$$?; \
 	    grep -h -E 'Found difference|Verdict' eqcheck.out; exit $$status; }
 endef
+
+# The proof must find the OR2 that swap_gate.py puts into a copy of the final netlist. Only exit 1
+# with the checker's verdict counts, since a time-out (exit 2) or a refused input is no catch.
+EQUIV_FAULT_NETLIST = $(BUILD_DIR)/faults/swapped_gate/$(TOP).v
+
+.PHONY: equiv-selftest
+equiv-selftest: $(FINAL_DIR)/$(TOP).v
+	python3 tests/faults/swap_gate.py $< $(EQUIV_FAULT_NETLIST) --unit u_bin_in
+	python3 checks/expect_failure.py --name equiv --output $(SELFTEST_DIR)/equiv.txt --status 2 \
+	    --search $(BUILD_DIR)/equiv/swapped_gate/eqcheck.out \
+	    --expect 'Found difference for' --expect 'Verdict: NOT-EQUIVALENT \(exit 1\)' \
+	    $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(EQUIV_FAULT_NETLIST)
