@@ -101,13 +101,28 @@ FINAL_CHECKS = \
 	"latency=$(MAKE) check-latency LATENCY_NETLIST=$(FINAL_DIR)/$(TOP).v" \
 	"views=$(MAKE) views views-check"
 
+# each own check once more on a bad input, which it must reject with its own message
+SELFTESTS = \
+	"selftest=$(MAKE) check-selftest" \
+	"scan-selftest=$(MAKE) check-scan-selftest" \
+	"latency-selftest=$(MAKE) check-latency-selftest" \
+	"floorplan-selftest=$(MAKE) floorplan-check-selftest" \
+	"views-selftest=$(MAKE) views-check-selftest" \
+	"equiv-selftest=$(MAKE) equiv-selftest"
+
 # the whole sign-off, then the project's own checks of what it does not measure
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml
 	python3 checks/run_steps.py --log-dir $(BUILD_DIR)/own-checks \
 	    "reset-x=$(MAKE) check-reset-x" \
 	    "floorplan=$(MAKE) floorplan-check" \
-	    $(FINAL_CHECKS)
+	    $(FINAL_CHECKS) \
+	    $(SELFTESTS)
+
+# the selftests alone, on the layout as built
+.PHONY: check-selftests
+check-selftests:
+	python3 checks/run_steps.py --log-dir $(BUILD_DIR)/selftests $(SELFTESTS)
 
 clean-synth:
 	rm -rf $(SYNTH_DIR) $(STAMP_DIR)/synth.md5

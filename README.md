@@ -75,7 +75,8 @@ each one runs. `build/` holds every result and can be a link to a larger disk.
 | `make place` | floorplan, pins, macros, taps, power grid, scan, placement and the placed timing report |
 | `make route` | clock tree, routing, fill, the final database, netlist and GDS, and the final timing report |
 | `make views` | the hand-off views in `build/fde/views`: GDS, LEF, Liberty at SS and FF, scan netlist, SPEF and SDC |
-| `make signoff` | everything to GDS, the whole sign-off, then the project's own checks |
+| `make signoff` | everything to GDS, the whole sign-off, then the project's own checks and their selftests |
+| `make check-selftests` | every own check run on a bad input that it must reject with its fail line (about 2 minutes, [runs/check_selftests.rst](runs/check_selftests.rst)); `make check-selftest` holds the cheap cases that CI runs |
 | `make check-scan`, `make check-latency` | scan shift through every chain, and both latencies, on a netlist |
 | `make equiv` | equivalence of a netlist with the RTL |
 | `make check-reset-x` | four-state reset simulation: no control output unknown after reset |
