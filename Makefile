@@ -101,13 +101,28 @@ FINAL_CHECKS = \
 	"latency=$(MAKE) check-latency LATENCY_NETLIST=$(FINAL_DIR)/$(TOP).v" \
 	"views=$(MAKE) views views-check"
 
+# each own check once more on a bad input, which it must reject with its own message
+SELFTESTS = \
+	"selftest=$(MAKE) check-selftest" \
+	"scan-selftest=$(MAKE) check-scan-selftest" \
+	"latency-selftest=$(MAKE) check-latency-selftest" \
+	"floorplan-selftest=$(MAKE) floorplan-check-selftest" \
+	"views-selftest=$(MAKE) views-check-selftest" \
+	"equiv-selftest=$(MAKE) equiv-selftest"
+
 # the whole sign-off, then the project's own checks of what it does not measure
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml
 	python3 checks/run_steps.py --log-dir $(BUILD_DIR)/own-checks \
 	    "reset-x=$(MAKE) check-reset-x" \
 	    "floorplan=$(MAKE) floorplan-check" \
-	    $(FINAL_CHECKS)
+	    $(FINAL_CHECKS) \
+	    $(SELFTESTS)
+
+# the selftests alone, on the layout as built
+.PHONY: check-selftests
+check-selftests:
+	python3 checks/run_steps.py --log-dir $(BUILD_DIR)/selftests $(SELFTESTS)
 
 clean-synth:
 	rm -rf $(SYNTH_DIR) $(STAMP_DIR)/synth.md5
@@ -131,7 +146,7 @@ equiv: $(EQUIV_NETLIST)
 
 # four-state reset check
 RESET_X_RTL ?= rtl
-RESET_X_DIR := $(BUILD_DIR)/reset_x
+RESET_X_DIR ?= $(BUILD_DIR)/reset_x
 RESET_X_SOURCES = $(patsubst rtl/%,$(RESET_X_RTL)/%,$(RTL_FILES)) $(wildcard $(RESET_X_RTL)/sram/*.v) \
 	tb/cells/icg_model.v tb/fde_reset_x_tb.sv
 
@@ -150,10 +165,28 @@ PLACED_DEF := $(BUILD_DIR)/detail_place/detail_place.def
 
 .PHONY: ci check-selftest
 
+# own checks on bad inputs
+SELFTEST_DIR := $(BUILD_DIR)/selftest
+EXPECT_FAILURE = python3 checks/expect_failure.py --name $(1) --output $(SELFTEST_DIR)/$(1).txt
+CASES := tests/cases/checks
+
 check-selftest:
-	! python3 checks/fanout.py tests/cases/checks/fanout_bad.v
-	! python3 checks/vt_share.py tests/cases/checks/vt_bad.v
-	! python3 checks/slack_gate.py tests/cases/checks/summary_bad.txt --stage placed --pending tests/cases/checks/pending_empty
+	$(call EXPECT_FAILURE,fanout) --expect '^ +25  u_filter_x\.operand_reg$$' --expect '^FANOUT FAIL$$' \
+	    python3 checks/fanout.py $(CASES)/fanout_bad.v
+	$(call EXPECT_FAILURE,slvt) --expect '^SLVT share 66\.7% \(limit 32%\)$$' --expect '^VT FAIL$$' \
+	    python3 checks/vt_share.py $(CASES)/vt_bad.v
+	$(call EXPECT_FAILURE,slack-placed) --expect '^SLACK FAIL: placed_setup -3\.0 ps is not listed' \
+	    python3 checks/slack_gate.py $(CASES)/summary_bad.txt --stage placed --checks setup --pending $(CASES)/pending_empty
+	$(call EXPECT_FAILURE,slack-routed) --expect '^SLACK FAIL: routed_hold -2\.5 ps is not listed' \
+	    python3 checks/slack_gate.py $(CASES)/summary_bad_hold.txt --stage routed --pending $(CASES)/pending_empty
+	$(call EXPECT_FAILURE,latency-figures) --expect '^error_path_cycles +11  limit 10  over$$' \
+	    --expect '^latency: FAIL, error_path_cycles over$$' \
+	    python3 checks/latency_figures.py $(CASES)/bench_over.txt --limits signoff/$(TOP).limits.toml
+	python3 tests/faults/unreset_valid.py rtl $(SELFTEST_DIR)/unreset_valid/rtl
+	$(call EXPECT_FAILURE,reset-x) --status 2 --search $(SELFTEST_DIR)/unreset_valid/sim.log \
+	    --expect 'err_valid is x, expected 0' --expect 'reset-x: fail, [0-9]+ errors' \
+	    $(MAKE) --no-print-directory check-reset-x RESET_X_RTL=$(SELFTEST_DIR)/unreset_valid/rtl \
+	    RESET_X_DIR=$(SELFTEST_DIR)/unreset_valid
 
 # The placed stage is judged on setup only. Its clocks are ideal, so hold there reads the
 # SRAM inputs and ports without the tree's latency; hold is judged once the tree exists.
@@ -188,7 +221,7 @@ define cell_wrappers
 endef
 gate_sources = $(sort $(wildcard $(KIT_CELL_DIR)/asap7sc7p5t_*_RVT_*.v)) $(OWN_CELL_MODELS) $(1)
 
-.PHONY: placed-netlist check-scan check-scan-selftest check-latency
+.PHONY: placed-netlist check-scan check-scan-selftest check-latency check-latency-selftest
 
 # placed netlist, scan stitched
 PLACED_DB := $(BUILD_DIR)/detail_place/detail_place.odb
@@ -216,8 +249,8 @@ check-scan: $(if $(filter $(PLACED_NETLIST),$(SCAN_NETLIST)),placed-netlist,$(SC
 check-scan-selftest: placed-netlist
 	mkdir -p $(GATE_DIR)/swapped
 	python3 checks/swap_scan_links.py $(PLACED_NETLIST) $(SCAN_CHAIN_TABLE) $(GATE_DIR)/swapped/$(TOP).v
-	! $(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(GATE_DIR)/swapped/$(TOP).v
-	grep '^scan: FAIL' $(GATE_DIR)/scan-swapped/sim.log
+	$(call EXPECT_FAILURE,scan) --status 2 --search $(GATE_DIR)/scan-swapped/sim.log --expect '^scan: FAIL' \
+	    $(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(GATE_DIR)/swapped/$(TOP).v
 
 # latencies of the workload run on a netlist, with scan_en held at 0
 LATENCY_NETLIST ?= $(SYNTH_NETLIST)
@@ -229,3 +262,14 @@ check-latency: $(LATENCY_NETLIST)
 	$(call cell_wrappers,$(LATENCY_NETLIST),$(LATENCY_DIR)/cell_wrappers.v)
 	$(call simulate_gates,fde_tb,$(call gate_sources,$(LATENCY_DIR)/cell_wrappers.v $(LATENCY_NETLIST) $(BENCH_FILES)),$(LATENCY_DIR)/sim.log,+test=workload)
 	python3 checks/latency_figures.py $(LATENCY_DIR)/sim.log --limits signoff/$(TOP).limits.toml
+
+# the same run must fail on a copy of the final netlist with two register stages on the err_ stream
+LATENCY_FAULT_NETLIST := $(BUILD_DIR)/faults/error_stages/$(TOP).v
+
+check-latency-selftest: $(FINAL_DIR)/$(TOP).v
+	python3 tests/faults/delay_errors.py $< $(LATENCY_FAULT_NETLIST) --top $(TOP) --stream err --stages 2
+	$(call EXPECT_FAILURE,latency) --status 2 --search $(GATE_DIR)/latency-error_stages/sim.log \
+	    --expect 'error_path_cycles [0-9]+ exceeds 10' \
+	    $(MAKE) --no-print-directory check-latency LATENCY_NETLIST=$(LATENCY_FAULT_NETLIST)
+	$(call EXPECT_FAILURE,latency-log) --expect '^latency: FAIL, bench verdict: BENCH FAIL, error_path_cycles over$$' \
+	    python3 checks/latency_figures.py $(GATE_DIR)/latency-error_stages/sim.log --limits signoff/$(TOP).limits.toml
