@@ -44,28 +44,46 @@ class Findings:
         print(f"FAIL {view}: {text}")
 
 
+def pin_shapes(entry):
+    """(layer, rect) of each port of a DEF pin, placed."""
+    shapes = set()
+    for port in re.split(r"\+ PORT\b", entry)[1:] or [entry]:
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", port)
+        if not place:
+            continue
+        x, y, orient = int(place.group(1)), int(place.group(2)), place.group(3)
+        if orient != "N":
+            raise ValueError(f"pin orientation {orient} is not handled")
+        for layer, *corner in re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
+            x0, y0, x1, y1 = map(int, corner)
+            shapes.add((layer, (x + x0, y + y0, x + x1, y + y1)))
+    return shapes
+
+
 def read_def(path, macros):
     text = open(path).read()
     dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     corners = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()
     x0, y0, x1, y1 = map(int, corners)
-    ports, supplies = {}, {}
+    ports, supplies, shapes = {}, {}, {}
     section = text[text.index("\nPINS "):text.index("\nEND PINS")]
     for entry in section.split(";")[1:]:
         name = re.match(r"\s*-\s+(\S+)", entry)
         if not name:
             continue
+        name = name.group(1).replace("\\", "")
+        shapes[name] = pin_shapes(entry)
         use = re.search(r"\+ USE (\w+)", entry)
         if use and use.group(1) in ("POWER", "GROUND"):
-            supplies[name.group(1)] = use.group(1)
+            supplies[name] = use.group(1)
             continue
         direction = re.search(r"\+ DIRECTION (\w+)", entry).group(1).lower()
         layer = re.search(r"\+ LAYER (\S+)", entry).group(1)
-        ports[name.group(1).replace("\\", "")] = (direction, layer)
+        ports[name] = (direction, layer)
     components = text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")]
     pattern = r"^\s*-\s+(\S+)\s+(%s)\s" % "|".join(map(re.escape, macros))
     instances = {name.replace("\\", ""): master for name, master in re.findall(pattern, components, re.M)}
-    return dbu, (x1 - x0, y1 - y0), ports, supplies, instances
+    return dbu, (x1 - x0, y1 - y0), ports, supplies, instances, shapes
 
 
 def check_lef(path, design, dbu, die, ports, supplies, findings):
@@ -94,16 +112,16 @@ def check_lef(path, design, dbu, die, ports, supplies, findings):
     for name, block in re.findall(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body, re.M | re.S):
         direction = re.search(r"DIRECTION (\w+)", block)
         use = re.search(r"USE (\w+)", block)
-        layers = re.findall(r"LAYER (\S+)", block)
-        rects = [tuple(round(float(value) * dbu) for value in rect)
-                 for rect in re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", block)]
+        shapes = layer_shapes(block, dbu)
+        layers = sorted({layer for layer, _ in shapes})
+        rects = [rect for _, rect in shapes]
         pins[name] = (direction.group(1).lower() if direction else None, use.group(1) if use else "SIGNAL",
-                      layers, rects)
+                      layers, rects, shapes)
     for name, (direction, layer) in sorted(ports.items()):
         if name not in pins:
             findings.fail("lef", f"port {name} is missing")
             continue
-        pin_direction, _, layers, rects = pins[name]
+        pin_direction, _, layers, rects, _ = pins[name]
         if pin_direction != direction:
             findings.fail("lef", f"port {name} is {pin_direction}, the layout has {direction}")
         if layer not in layers:
@@ -114,13 +132,254 @@ def check_lef(path, design, dbu, die, ports, supplies, findings):
             findings.fail("lef", f"port {name} lies outside the outline")
         elif not any(x0 == 0 or y0 == 0 or x1 == width or y1 == height for x0, y0, x1, y1 in rects):
             findings.fail("lef", f"port {name} does not reach the edge")
-    for name, (_, use, _, _) in sorted(pins.items()):
+    for name, (_, use, *_) in sorted(pins.items()):
         if use not in ("POWER", "GROUND") and name not in ports:
             findings.fail("lef", f"pin {name} is no port of the layout")
     for name, use in sorted(supplies.items()):
         if name not in pins or pins[name][1] != use or not pins[name][3]:
             findings.fail("lef", f"supply {name} has no {use.lower()} pin with shapes")
     print(f"lef: {len(pins)} pins, {width / dbu} by {height / dbu} um")
+    obstructions = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, re.M | re.S)
+    obstructions = layer_shapes(obstructions.group(1), dbu) if obstructions else set()
+    return {name: pin[4] for name, pin in pins.items()}, {name: pin[1] for name, pin in pins.items()}, obstructions
+
+
+def layer_shapes(text, dbu):
+    """(layer, rect) of every RECT, in database units."""
+    shapes, layer = set(), None
+    for keyword, value in re.findall(r"\b(LAYER|RECT)\s+([^;]*);", text):
+        if keyword == "LAYER":
+            layer = value.split()[0]
+        else:
+            shapes.add((layer, tuple(round(float(number) * dbu) for number in value.split()[-4:])))
+    return shapes
+
+
+def area(rects):
+    """Area covered by the union of rects."""
+    xs = sorted({x for rect in rects for x in (rect[0], rect[2])})
+    total = 0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((y0, y1) for x0, y0, x1, y1 in rects if x0 <= left and x1 >= right)
+        covered, top = 0, None
+        for y0, y1 in spans:
+            if top is None or y0 > top:
+                covered += y1 - y0
+                top = y1
+            elif y1 > top:
+                covered += y1 - top
+                top = y1
+        total += covered * (right - left)
+    return total
+
+
+def overlap(first, second):
+    """Area where two sets of rects overlap."""
+    pieces = []
+    for a in first:
+        for b in second:
+            x0, y0, x1, y1 = max(a[0], b[0]), max(a[1], b[1]), min(a[2], b[2]), min(a[3], b[3])
+            if x0 < x1 and y0 < y1:
+                pieces.append((x0, y0, x1, y1))
+    return area(pieces)
+
+
+def read_layer_map(path):
+    """GDS layer and datatype of each LEF layer's pin shapes, from the technology's layer map."""
+    pins = {}
+    for name, layer, datatype in re.findall(r"'(\w+)\.PIN\s*:\s*(\d+)/(\d+)'", open(path).read()):
+        pins[(int(layer), int(datatype))] = name
+    return pins
+
+
+def read_gds_pins(path, layer_map, design, dbu, findings):
+    """(layer, rect) of the pin shapes of each net in the top cell, named by their property 1."""
+    try:
+        import klayout.db as kdb
+    except ImportError as error:
+        findings.fail("gds", f"no GDS reader: {error}")
+        return None
+    layout = kdb.Layout()
+    layout.read(path)
+    top = layout.cell(design)
+    if top is None:
+        findings.fail("gds", f"no cell {design} in {path}")
+        return None
+    scale = layout.dbu * dbu
+    pins = {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        layer = layer_map.get((info.layer, info.datatype))
+        if layer is None:
+            continue
+        for shape in top.shapes(index).each():
+            box = shape.bbox()
+            name = shape.property(1)
+            if not shape.is_box() or name is None:
+                findings.fail("gds", f"pin shape {shape} on {layer} is no named box")
+                continue
+            rect = tuple(round(value * scale) for value in (box.left, box.bottom, box.right, box.top))
+            pins.setdefault(str(name), set()).add((layer, rect))
+    return pins
+
+
+def show(shapes, dbu):
+    return ", ".join(f"{layer} {' '.join(f'{value / dbu:g}' for value in rect)}" for layer, rect in sorted(shapes)[:3]) \
+        + (" ..." if len(shapes) > 3 else "") if shapes else "nothing"
+
+
+def check_pin_shapes(lef_pins, def_pins, gds_pins, dbu, findings):
+    for name in sorted(set(lef_pins) | set(def_pins) | set(gds_pins or {})):
+        lef = lef_pins.get(name, set())
+        for view, shapes in (("DEF", def_pins.get(name, set())), ("GDS", (gds_pins or {}).get(name, set()))):
+            if view == "GDS" and gds_pins is None:
+                continue
+            if lef != shapes:
+                findings.fail("lef", f"pin {name} has {show(lef - shapes, dbu)} where the {view} has {show(shapes - lef, dbu)}")
+    print(f"pins: {len(lef_pins)} pins with the shapes of the DEF" + ("" if gds_pins is None else " and the GDS"))
+
+
+def check_pin_edges(lef_pins, uses, die, edge_layers, findings):
+    width, height = die
+    for name, shapes in sorted(lef_pins.items()):
+        if uses[name] in ("POWER", "GROUND"):
+            continue
+        for layer, (x0, y0, x1, y1) in sorted(shapes):
+            edges = [edge for edge, touches in (("west", x0 == 0), ("east", x1 == width), ("south", y0 == 0),
+                                                ("north", y1 == height)) if touches]
+            allowed = {edge_layers.get(edge) for edge in edges}
+            if layer not in allowed:
+                findings.fail("lef", f"pin {name} is on {layer} at the {' and '.join(edges) or 'inside'}"
+                                     f"{' edge' if edges else ''}, where pins are on {' or '.join(sorted(filter(None, allowed))) or 'no layer'}")
+
+
+def check_straps(lef_pins, uses, supplies, layer, width, pitch, dbu, findings):
+    straps = []
+    for name, use in sorted(supplies.items()):
+        if uses.get(name) != use:
+            findings.fail("lef", f"supply {name} has USE {uses.get(name)}, not {use}")
+        for shape_layer, rect in lef_pins.get(name, set()):
+            if shape_layer != layer:
+                findings.fail("lef", f"supply {name} has a shape on {shape_layer}, not {layer}")
+            straps.append((rect[0], rect[2], name))
+    straps.sort()
+    for x0, x1, name in straps:
+        if x1 - x0 != width:
+            findings.fail("lef", f"strap {name} at x {x0 / dbu:g} is {(x1 - x0) / dbu:g} um wide, not {width / dbu:g}")
+    for (x0, _, first), (x1, _, second) in zip(straps, straps[1:]):
+        if first == second or x1 - x0 != pitch:
+            findings.fail("lef", f"straps {first} at x {x0 / dbu:g} and {second} at x {x1 / dbu:g} do not alternate "
+                                 f"at {pitch / dbu:g} um")
+    print(f"straps: {len(straps)} on {layer}, {width / dbu:g} um wide, alternating every {pitch / dbu:g} um")
+
+
+def check_obstructions(obstructions, lef_pins, supplies, die, blocked, supply_layer, free, findings):
+    outline = (0, 0, *die)
+    whole = die[0] * die[1]
+    by_layer = {}
+    for layer, rect in obstructions:
+        by_layer.setdefault(layer, []).append(rect)
+    for layer in blocked:
+        if area(by_layer.get(layer, [])) != whole:
+            findings.fail("lef", f"{layer} is not obstructed over the whole block")
+    straps = [rect for name in supplies for layer, rect in lef_pins.get(name, set()) if layer == supply_layer]
+    rects = by_layer.get(supply_layer, [])
+    if overlap(rects, straps):
+        findings.fail("lef", f"the {supply_layer} obstruction covers the supply pins")
+    if area(rects + straps) != whole or any(not overlap([rect], [outline]) for rect in rects):
+        findings.fail("lef", f"{supply_layer} is not obstructed outside the supply pins")
+    for layer in free:
+        if layer in by_layer:
+            findings.fail("lef", f"{layer} is obstructed, but must stay free for the top")
+    print(f"obstructions: {' '.join(blocked)} whole, {supply_layer} outside {len(straps)} supply pins, "
+          f"{' '.join(free)} free")
+
+
+KINDS = {
+    ("required", "max"): "input setup",
+    ("required", "min"): "input hold",
+    ("arrival", "max"): "clock to output, late",
+    ("arrival", "min"): "clock to output, early",
+    ("latency", "max"): "clock insertion, late",
+    ("latency", "min"): "clock insertion, early",
+}
+
+
+def read_port_times(path):
+    times = {}
+    with open(path) as table:
+        header = table.readline().rstrip("\n").split("\t")
+        for line in table:
+            row = dict(zip(header, line.rstrip("\n").split("\t")))
+            for edge in ("rise", "fall"):
+                for side in ("min", "max"):
+                    times[(row["port"], row["kind"], edge, side)] = float(row[f"{edge}_{side}"])
+    return times
+
+
+def check_port_times(corner, block_path, model_path, tolerance, findings):
+    view = f"lib {corner}"
+    try:
+        block, model = read_port_times(block_path), read_port_times(model_path)
+    except (OSError, KeyError, ValueError) as error:
+        findings.fail(view, f"port times unreadable: {error}")
+        return
+    if not block:
+        findings.fail(view, f"no port times in {block_path}")
+    worst = {}
+    for key in sorted(set(block) | set(model)):
+        port, kind, edge, side = key
+        if key not in block or key not in model:
+            findings.fail(view, f"{port} {kind} {edge} {side} is timed in only one of block and model")
+            continue
+        difference = model[key] - block[key]
+        label = KINDS[(kind, side)]
+        if abs(difference) > abs(worst.get(label, (0,))[0]):
+            worst[label] = (difference, port, edge)
+        if abs(difference) > tolerance:
+            findings.fail(view, f"{label} of {port} ({edge}) is {model[key]:.2f} ps in the model and "
+                                f"{block[key]:.2f} in the block, beyond {tolerance:g} ps")
+    for label in KINDS.values():
+        difference, port, edge = worst.get(label, (0.0, "-", "-"))
+        print(f"{view}: {label}, worst {difference:+.2f} ps at {port} ({edge})")
+
+
+def check_scan_table(path, stitch_path, findings):
+    try:
+        with open(path) as table:
+            header = table.readline().rstrip("\n").split("\t")
+            rows = [dict(zip(header, line.rstrip("\n").split("\t"))) for line in table]
+        stitched = {}
+        with open(stitch_path) as table:
+            for line in table:
+                chain, position, flop = line.rstrip("\n").split("\t")
+                stitched.setdefault(int(chain), {})[int(position)] = flop.replace("\\", "")
+    except (OSError, ValueError) as error:
+        findings.fail("scan", f"tables unreadable: {error}")
+        return
+    found = {}
+    for row in rows:
+        try:
+            found[int(row["chain"])] = row
+            int(row["length"]), int(row["inversions"])
+        except (KeyError, ValueError):
+            findings.fail("scan", f"row {row} is incomplete")
+    for chain in sorted(set(found) | set(stitched)):
+        if chain not in found or chain not in stitched:
+            findings.fail("scan", f"chain {chain} is in only one of the table and the stitch")
+            continue
+        row, flops = found[chain], stitched[chain]
+        if sorted(flops) != list(range(len(flops))):
+            findings.fail("scan", f"chain {chain} has gaps in the stitch table")
+            continue
+        expected = {"scan_in": f"scan_in[{chain}]", "scan_out": f"scan_out[{chain}]", "length": str(len(flops)),
+                    "first_flop": flops[0], "last_flop": flops[len(flops) - 1]}
+        for field, value in expected.items():
+            if row.get(field) != value:
+                findings.fail("scan", f"chain {chain} has {field} {row.get(field)}, the stitch has {value}")
+        if int(row["inversions"]) < int(row["length"]):
+            findings.fail("scan", f"chain {chain} has {row['inversions']} inversions, fewer than its flops")
+    print(f"scan: {len(found)} chains, {sum(len(flops) for flops in stitched.values())} flops in the stitch")
 
 
 def read_liberty_in_sta(path, design, findings, view):
@@ -259,17 +518,44 @@ def main():
     parser.add_argument("--spef", nargs="*", default=[])
     parser.add_argument("--macros", nargs="*", default=[])
     parser.add_argument("--clock", default="clk")
+    parser.add_argument("--gds", help="GDS of the block, whose pin shapes the LEF must repeat")
+    parser.add_argument("--layer-map", help="technology file (.lyt) with the GDS layers of pin shapes")
+    parser.add_argument("--edge-layers", nargs="*", default=[], metavar="EDGE=LAYER")
+    parser.add_argument("--blocked", nargs="*", default=[], help="layers obstructed over the whole block")
+    parser.add_argument("--supply-layer", help="layer of the supply pins, obstructed around them")
+    parser.add_argument("--free", nargs="*", default=[], help="layers that must carry no obstruction")
+    parser.add_argument("--strap-width", type=float, help="um")
+    parser.add_argument("--strap-pitch", type=float, help="um between straps of one supply")
+    parser.add_argument("--port-times", nargs="*", default=[], metavar="CORNER=BLOCK,MODEL")
+    parser.add_argument("--tolerance", type=float, default=5.0, help="ps between model and block")
+    parser.add_argument("--scan-table")
+    parser.add_argument("--stitch-table")
     args = parser.parse_args()
 
     findings = Findings()
-    dbu, die, ports, supplies, instances = read_def(args.layout, args.macros)
+    dbu, die, ports, supplies, instances, def_pins = read_def(args.layout, args.macros)
     if not ports:
         findings.fail("def", f"no ports in {args.layout}")
     if args.clock not in ports:
         findings.fail("def", f"no port {args.clock}")
     print(f"layout: {len(ports)} signal ports, {len(supplies)} supplies, {len(instances)} macros, die {die[0] / dbu} by {die[1] / dbu} um")
 
-    check_lef(args.lef, args.design, dbu, die, ports, supplies, findings)
+    abstract = check_lef(args.lef, args.design, dbu, die, ports, supplies, findings)
+    if abstract:
+        lef_pins, uses, obstructions = abstract
+        gds_pins = None
+        if args.gds:
+            gds_pins = read_gds_pins(args.gds, read_layer_map(args.layer_map), args.design, dbu, findings)
+            if gds_pins is None:
+                gds_pins = {}
+        check_pin_shapes(lef_pins, def_pins, gds_pins, dbu, findings)
+        if args.edge_layers:
+            check_pin_edges(lef_pins, uses, die, dict(entry.split("=", 1) for entry in args.edge_layers), findings)
+        if args.supply_layer:
+            check_straps(lef_pins, uses, supplies, args.supply_layer, round(args.strap_width * dbu),
+                         round(args.strap_pitch * dbu / 2), dbu, findings)
+            check_obstructions(obstructions, lef_pins, supplies, die, args.blocked, args.supply_layer, args.free,
+                               findings)
     libraries = [entry.split("=", 1) for entry in args.lib]
     for corner, path in libraries:
         check_liberty(path, args.design, args.clock, ports, findings, f"lib {corner}")
@@ -279,6 +565,11 @@ def main():
         check_netlist(args.netlist, args.design, ports, instances, findings)
     for path in args.spef:
         check_spef(path, args.design, findings)
+    for entry in args.port_times:
+        corner, paths = entry.split("=", 1)
+        check_port_times(corner, *paths.split(","), args.tolerance, findings)
+    if args.scan_table or args.stitch_table:
+        check_scan_table(args.scan_table, args.stitch_table, findings)
 
     if findings.count:
         print(f"views: {findings.count} findings")

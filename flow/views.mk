@@ -24,7 +24,9 @@ VIEWS_NETLIST := $(VIEWS_DIR)/$(DESIGN_NAME).v
 VIEWS_LIBS    := $(VIEWS_DIR)/$(DESIGN_NAME)_ss.lib $(VIEWS_DIR)/$(DESIGN_NAME)_ff.lib
 VIEWS_SPEFS   := $(VIEWS_DIR)/$(DESIGN_NAME)_ss.spef $(VIEWS_DIR)/$(DESIGN_NAME)_ff.spef
 VIEWS_SDCS    := $(VIEWS_DIR)/$(DESIGN_NAME).sdc $(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc
-VIEWS_FILES   := $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_SDCS)
+VIEWS_CHAINS  := $(VIEWS_DIR)/$(DESIGN_NAME)_chains.tsv
+VIEWS_FILES   := $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS_CHAINS)
+VIEWS_STITCH  ?= $(FLOW_BUILD)/scan_stitch/chains.tsv
 
 # $(1) script, $(2) log, $(3) settings of the session
 define views_session
@@ -41,6 +43,10 @@ views: $(VIEWS_FILES) $(if $(filter routed,$(VIEWS_LAYOUT)),$(VIEWS_DIR)/$(DESIG
 # abstract and scan netlist
 $(VIEWS_LEF) $(VIEWS_NETLIST) &: $(VIEWS_DB) $(FLOW_DIR)/views/abstract.tcl
 	$(call views_session,abstract.tcl,abstract.log,VIEWS_LEF=$(VIEWS_LEF) VIEWS_NETLIST=$(VIEWS_NETLIST))
+
+# chain table for the top's test flow, traced in the netlist
+$(VIEWS_CHAINS): $(VIEWS_NETLIST) $(FLOW_DIR)/views/scan_table.tcl
+	$(call views_session,scan_table.tcl,scan_table.log,VIEWS_NETLIST=$< VIEWS_SCAN_TABLE=$@)
 
 # Timing models are written from the func constraints without set_driving_cell, since the
 # chip brings its own drivers and one on clk would be counted into every arc. The case
@@ -74,20 +80,89 @@ $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(VIEWS_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
+# port times of the block with its own parasitics, and of each model read back as the top reads it
+$(VIEWS_WORK)/block_ports_%.tsv: $(VIEWS_DB) $(VIEWS_WORK)/timing_model.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef \
+        $(FLOW_DIR)/views/block_ports.tcl $(FLOW_DIR)/views/port_times.tcl $(FLOW_DIR)/views/read_corner.tcl
+	$(call views_session,block_ports.tcl,block_ports_$*.log,VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_WORK)/timing_model.sdc \
+	    VIEWS_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.spef VIEWS_PORT_TIMES=$@)
+
+# The srams sit inside the model, so their derate goes. The derates of the cells stay: the model's
+# clock-to-output arcs are written without them, and the top derates them as any cell.
+$(VIEWS_WORK)/model_ports.sdc: $(VIEWS_WORK)/timing_model.sdc
+	sed -e '/sram_cells/d' $< > $@.new
+	mv $@.new $@
+
+$(VIEWS_WORK)/model_ports_%.tsv: $(VIEWS_DIR)/$(DESIGN_NAME)_%.lib $(VIEWS_LEF) $(VIEWS_WORK)/model_ports.sdc \
+        $(FLOW_DIR)/views/model_ports.tcl $(FLOW_DIR)/views/port_times.tcl
+	$(call views_session,model_ports.tcl,model_ports_$*.log,VIEWS_LEF=$(VIEWS_LEF) VIEWS_LIB=$< \
+	    VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_ports.sdc VIEWS_WORK=$(VIEWS_WORK) VIEWS_PORT_TIMES=$@)
+
 # checks of the views against the layout they were written from
+# ps allowed between the port times of a model and of the block, on every arc and the insertion delay
+VIEWS_TOLERANCE := 5
+VIEWS_PORT_TIMES := $(foreach corner,ss ff,$(VIEWS_WORK)/block_ports_$(corner).tsv $(VIEWS_WORK)/model_ports_$(corner).tsv)
+VIEWS_CHECK_GDS = $(if $(filter routed,$(VIEWS_LAYOUT)),--gds $(VIEWS_DIR)/$(DESIGN_NAME).gds \
+    --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt)
 VIEWS_CHECK_ARGS = --design $(DESIGN_NAME) --def $(VIEWS_DEF) --macros $(VIEWS_MACROS) \
-    --netlist $(VIEWS_NETLIST) --spef $(VIEWS_SPEFS) --lib ss=$(word 1,$(VIEWS_LIBS)) ff=$(word 2,$(VIEWS_LIBS))
+    --netlist $(VIEWS_NETLIST) --spef $(VIEWS_SPEFS) --lib ss=$(word 1,$(VIEWS_LIBS)) ff=$(word 2,$(VIEWS_LIBS)) \
+    $(VIEWS_CHECK_GDS) --edge-layers west=$(PIN_LAYER_SIDE) east=$(PIN_LAYER_SIDE) north=$(PIN_LAYER_NORTH) \
+    --blocked M1 M2 M3 M4 M5 M6 M7 M8 --supply-layer M9 --free V9 Pad \
+    --strap-width $(PDN_M9_WIDTH) --strap-pitch $(PDN_M9_PITCH) --tolerance $(VIEWS_TOLERANCE) \
+    --stitch-table $(VIEWS_STITCH)
+VIEWS_CHECK_DEPS = $(VIEWS_FILES) $(VIEWS_DEF) $(VIEWS_PORT_TIMES) $(VIEWS_STITCH) \
+    $(if $(filter routed,$(VIEWS_LAYOUT)),$(VIEWS_DIR)/$(DESIGN_NAME).gds)
+views_port_times = $(foreach corner,ss ff,$(corner)=$(VIEWS_WORK)/block_ports_$(corner).tsv,$(VIEWS_WORK)/$(1)_$(corner).tsv)
 
-views-check: $(VIEWS_FILES) $(VIEWS_DEF)
-	python3 checks/views_check.py $(VIEWS_CHECK_ARGS) --lef $(VIEWS_LEF)
+views-check: $(VIEWS_CHECK_DEPS)
+	python3 checks/views_check.py $(VIEWS_CHECK_ARGS) --lef $(VIEWS_LEF) \
+	    --port-times $(call views_port_times,model_ports) --scan-table $(VIEWS_CHAINS)
 
-# the check must find the port that is taken out of a copy of the abstract
-views-check-selftest: $(VIEWS_FILES) $(VIEWS_DEF)
-	@mkdir -p $(VIEWS_WORK)
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	    open(sys.argv[2], "w").write(re.sub(r"\n  PIN clk\n.*?\n  END clk\n", "\n", text, count=1, flags=re.S))' \
-	    $(VIEWS_LEF) $(VIEWS_WORK)/missing_pin.lef
-	! cmp -s $(VIEWS_LEF) $(VIEWS_WORK)/missing_pin.lef
-	python3 checks/views_check.py $(VIEWS_CHECK_ARGS) --lef $(VIEWS_WORK)/missing_pin.lef \
-	    > $(VIEWS_WORK)/missing_pin.txt ; test $$? -eq 1
-	grep -x 'FAIL lef: port clk is missing' $(VIEWS_WORK)/missing_pin.txt
+# Each check must fail on a bad copy of one view: $(1) name, $(2) start of the expected line,
+# $(3) arguments that stand in for the good views.
+comma := ,
+define views_selftest
+	python3 checks/views_check.py $(VIEWS_CHECK_ARGS) $(3) > $(VIEWS_WORK)/$(1).txt ; test $$? -eq 1
+	grep -F -- '$(2)' $(VIEWS_WORK)/$(1).txt
+endef
+
+VIEWS_GOOD_REST = --port-times $(call views_port_times,model_ports) --scan-table $(VIEWS_CHAINS)
+VIEWS_LEF_MUTANTS := missing-pin moved-pin wrong-layer swapped-use closed-top
+VIEWS_SWAPPED := $(VIEWS_WORK)/swapped
+
+$(VIEWS_WORK)/%.lef: $(VIEWS_LEF) checks/views_mutants.py
+	python3 checks/views_mutants.py $* $< $@
+
+# a model whose early clock-to-output of sym_valid is 10 ps late at the slow corner
+$(VIEWS_WORK)/slow-output_ss.lib: $(word 1,$(VIEWS_LIBS)) checks/views_mutants.py
+	python3 checks/views_mutants.py slow-output $< $@
+
+$(VIEWS_WORK)/slow-output_ff.lib: $(word 2,$(VIEWS_LIBS))
+	cp $< $@
+
+$(VIEWS_WORK)/slow-output_ports_%.tsv: $(VIEWS_WORK)/slow-output_%.lib $(VIEWS_LEF) $(VIEWS_WORK)/model_ports.sdc \
+        $(FLOW_DIR)/views/model_ports.tcl $(FLOW_DIR)/views/port_times.tcl
+	$(call views_session,model_ports.tcl,slow-output_ports_$*.log,VIEWS_LEF=$(VIEWS_LEF) VIEWS_LIB=$< \
+	    VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_ports.sdc VIEWS_WORK=$(VIEWS_WORK) VIEWS_PORT_TIMES=$@)
+
+# a netlist with two chain links swapped
+$(VIEWS_SWAPPED)/chains.tsv: $(VIEWS_NETLIST) $(VIEWS_STITCH) checks/swap_scan_links.py $(FLOW_DIR)/views/scan_table.tcl
+	@mkdir -p $(@D)
+	python3 checks/swap_scan_links.py $(VIEWS_NETLIST) $(VIEWS_STITCH) $(@D)/$(DESIGN_NAME).v
+	$(call views_session,scan_table.tcl,scan_table_swapped.log,VIEWS_NETLIST=$(@D)/$(DESIGN_NAME).v VIEWS_SCAN_TABLE=$@)
+
+views-check-selftest: $(VIEWS_CHECK_DEPS) $(addprefix $(VIEWS_WORK)/,$(addsuffix .lef,$(VIEWS_LEF_MUTANTS))) \
+        $(foreach corner,ss ff,$(VIEWS_WORK)/slow-output_ports_$(corner).tsv) $(VIEWS_SWAPPED)/chains.tsv
+	$(call views_selftest,missing-pin,FAIL lef: port clk is missing,--lef $(VIEWS_WORK)/missing-pin.lef $(VIEWS_GOOD_REST))
+	$(call views_selftest,moved-pin,FAIL lef: pin bin_valid has M4 0 88.176 0.084 88.2 where the DEF has M4 0 88.128,\
+	    --lef $(VIEWS_WORK)/moved-pin.lef $(VIEWS_GOOD_REST))
+	$(call views_selftest,wrong-layer,FAIL lef: pin clk is on M4 at the north edge$(comma) where pins are on M5,\
+	    --lef $(VIEWS_WORK)/wrong-layer.lef $(VIEWS_GOOD_REST))
+	$(call views_selftest,swapped-use,FAIL lef: supply VSS has USE POWER$(comma) not GROUND,\
+	    --lef $(VIEWS_WORK)/swapped-use.lef $(VIEWS_GOOD_REST))
+	$(call views_selftest,closed-top,FAIL lef: the M9 obstruction covers the supply pins,\
+	    --lef $(VIEWS_WORK)/closed-top.lef $(VIEWS_GOOD_REST))
+	grep -x 'FAIL lef: Pad is obstructed$(comma) but must stay free for the top' $(VIEWS_WORK)/closed-top.txt
+	$(call views_selftest,slow-output,FAIL lib ss: clock to output$(comma) early of sym_valid (rise) is,\
+	    --lef $(VIEWS_LEF) --port-times $(call views_port_times,slow-output_ports) --scan-table $(VIEWS_CHAINS))
+	$(call views_selftest,swapped-links,FAIL scan: chain 2 has length,\
+	    --lef $(VIEWS_LEF) --port-times $(call views_port_times,model_ports) --scan-table $(VIEWS_SWAPPED)/chains.tsv)
