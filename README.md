@@ -74,7 +74,8 @@ each one runs. `build/` holds every result and can be a link to a larger disk.
 | `make synth` | synthesis into `build/fde/synth/fde.v` |
 | `make place` | floorplan, pins, macros, taps, power grid, scan, placement and the placed timing report |
 | `make route` | clock tree, routing, fill, the final database, netlist and GDS, and the final timing report |
-| `make views` | the hand-off views in `build/fde/views`: GDS, LEF, Liberty at SS and FF, scan netlist, SPEF and SDC |
+| `make views` | the hand-off views in `build/fde/views`: GDS, LEF, Liberty at SS and FF, scan netlist with its chain table, SPEF and SDC |
+| `make views-check`, `make views-check-selftest` | the views against the layout, the block's own timing and the scan stitch (see the views in [doc/integration.rst](doc/integration.rst)), and the same check on bad copies of the views |
 | `make signoff` | everything to GDS, the whole sign-off, then the project's own checks |
 | `make check-scan`, `make check-latency` | scan shift through every chain, and both latencies, on a netlist |
 | `make equiv` | equivalence of a netlist with the RTL |
