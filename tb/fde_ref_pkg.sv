@@ -129,6 +129,14 @@ package fde_ref_pkg;
 
     int stat[string];
 
+    // macro clock pulses due since reset
+    int filter_reads;
+    int update_reads;
+    int tap_writes[2];
+    int history_clocks[2];
+    int error_reads;
+    int error_writes;
+
     // per-cycle scratch
     int count_step[4];
     bit count_clear[4];
@@ -213,6 +221,12 @@ package fde_ref_pkg;
       err_queue.delete();
       sym_queue.delete();
       sample_probe = 0;
+      filter_reads = 0;
+      update_reads = 0;
+      tap_writes = '{0, 0};
+      history_clocks = '{0, 0};
+      error_reads = 0;
+      error_writes = 0;
     endfunction
 
     function bit history_ok(int block);
@@ -416,6 +430,7 @@ package fde_ref_pkg;
         receiving_block.ey[index] = lo_cplx(data[63:32]);
         if (index[0]) begin
           receiving_block.odd_cycle[index >> 1] = cycle;
+          error_writes++;
           // the update ends before this cycle's slot, which may then start the newer block
           if (running && receiving_block != running_block && next_bin <= index - 1) begin
             stop_update("overtaken");
@@ -461,6 +476,13 @@ package fde_ref_pkg;
       if (((block - n) & 15) == 4 && (rot_c[block] != update_c || rot_s[block] != update_s)) note("late_rotation_kept");
       last_step = cycle;
       note("step");
+      update_reads++;
+      tap_writes[0]++;
+      tap_writes[1]++;
+      if (!i[0]) begin
+        error_reads++;
+        history_clocks[(n >> 1) & 1]++;
+      end
       next_bin++;
       if (next_bin == 128) begin
         last_update_complete = 1;
@@ -566,13 +588,16 @@ package fde_ref_pkg;
         step_or_start(cycle, block, index);
       end
 
+      filter_reads++;
       if (command_tap_write) begin
+        tap_writes[command_tap_lane]++;
         tap_update[command_tap_lane][command_tap_bin] = command_tap_word;
         tap_filter[command_tap_lane][command_tap_bin] = command_tap_word;
       end
 
       if (history_current) begin
         history[block][index] = {cplx_word(y), cplx_word(x)};
+        if (index[0]) history_clocks[(block >> 1) & 1]++;
         if (index == 127) history_valid[block & 3] = 1;
       end
 

@@ -533,6 +533,69 @@ module fde_tb;
     else probe_result[spacing] = 2;
   endfunction
 
+  // macro clocks
+  // Pulses count from the falling edge on which bin_ready is first seen high after reset, when the
+  // initialization has ended. A falling edge takes in every pulse of the rising edge before it.
+  bit macro_window = 0;
+  longint macro_reads_base[fde_macro_clocks_pkg::MEMORY_COUNT];
+  longint macro_writes_base[fde_macro_clocks_pkg::MEMORY_COUNT];
+
+  always @(negedge clk)
+    if (rst_n !== 1'b1) begin
+      macro_window = 0;
+    end else if (!macro_window && bin_ready === 1'b1) begin
+      macro_window = 1;
+      macro_reads_base = fde_macro_clocks_pkg::reads;
+      macro_writes_base = fde_macro_clocks_pkg::writes;
+    end
+
+  function automatic longint macro_reads(string memory);
+    int n;
+    n = fde_macro_clocks_pkg::index(memory);
+    return fde_macro_clocks_pkg::reads[n] - macro_reads_base[n];
+  endfunction
+
+  function automatic longint macro_writes(string memory);
+    int n;
+    n = fde_macro_clocks_pkg::index(memory);
+    return fde_macro_clocks_pkg::writes[n] - macro_writes_base[n];
+  endfunction
+
+  function automatic void check_macro_clock(string memory, string clock, longint seen, longint expected);
+    if (seen != expected) fail($sformatf("%s %s clock ran %0d times, expected %0d", memory, clock, seen, expected));
+  endfunction
+
+  function automatic void check_macro_clocks();
+    int found;
+    found = 0;
+    foreach (fde_macro_clocks_pkg::found[n]) found += fde_macro_clocks_pkg::found[n];
+    if (found != fde_macro_clocks_pkg::MEMORY_COUNT || fde_macro_clocks_pkg::strangers.size() > 0) begin
+      fail($sformatf("macro clocks: %0d of %0d memories found, %0d other macros", found,
+                     fde_macro_clocks_pkg::MEMORY_COUNT, fde_macro_clocks_pkg::strangers.size()));
+      return;
+    end
+    if (!macro_window) return;
+    for (int lane = 0; lane < 2; lane++) begin
+      string filter_copy;
+      string update_copy;
+      string error_buffer;
+      filter_copy = lane == 0 ? "tapf_x" : "tapf_y";
+      update_copy = lane == 0 ? "tapu_x" : "tapu_y";
+      error_buffer = lane == 0 ? "ebuf_x" : "ebuf_y";
+      check_macro_clock(filter_copy, "read", macro_reads(filter_copy), model.filter_reads);
+      check_macro_clock(filter_copy, "write", macro_writes(filter_copy), model.tap_writes[lane]);
+      check_macro_clock(update_copy, "read", macro_reads(update_copy), model.update_reads);
+      check_macro_clock(update_copy, "write", macro_writes(update_copy), model.tap_writes[lane]);
+      check_macro_clock(error_buffer, "read", macro_reads(error_buffer), model.error_reads);
+      check_macro_clock(error_buffer, "write", macro_writes(error_buffer), model.error_writes);
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      string history;
+      history = $sformatf("hist%0d", bank);
+      check_macro_clock(history, "access", macro_reads(history), model.history_clocks[bank / 2]);
+    end
+  endfunction
+
   // sources and sinks change on the falling edge, away from the sampling edge
   always @(negedge clk) begin
     if (!bin_presenting) begin
@@ -773,6 +836,7 @@ module fde_tb;
     int total;
     if (concluded) return;
     concluded = 1;
+    check_macro_clocks();
     total = failures + protocol_errors;
     $display("run %s seed %0d: %0d cycles, %0d slots, %0d samples, %0d error words, %0d resets, %0d updates started, %0d steps",
              test_name, seed, cycle, slots_accepted, samples_accepted, words_accepted, reset_count,
