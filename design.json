@@ -48,7 +48,6 @@
       "tb/fde_math_pkg.sv",
       "tb/fde_ref_pkg.sv",
       "tb/fde_protocol.sv",
-      "tb/fde_macro_clocks.sv",
       "tb/fde_tb.sv"
     ],
     "inc": [],

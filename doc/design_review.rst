@@ -26,8 +26,9 @@ requirements, and is handled the same way.
        open for update writes, configuration writes and the initialization,
        and every gate is open during reset.
      - bench run ``test=freeze``: taps written while frozen, resume, taps and
-       outputs compared with the reference over several updates. Every run
-       counts each macro's clock pulses against its slots, steps and writes.
+       outputs compared with the reference over several updates. The extra
+       bench runs ``test=workload``, ``test=random`` and ``test=freeze`` count
+       each macro's clock pulses against the slots, steps and writes.
    * - R2
      - A freeze at a block boundary cuts off the last steps of a running
        update, which are lost or land after the resume over taps configured

@@ -21,6 +21,13 @@ modes = ["shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
+# the same bench with a count of every macro's clock pulses, which binds a counter to each macro
+[[extra_bench]]
+top = "fde_tb"
+files = ["tb/fde_math_pkg.sv", "tb/fde_ref_pkg.sv", "tb/fde_protocol.sv", "tb/fde_macro_clocks.sv", "tb/fde_tb.sv"]
+defines = ["FDE_MACRO_CLOCKS"]
+plusargs = ["+test=workload", "+test=random +seed=1", "+test=freeze"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/sram/fakeregfile_128x64.v"]

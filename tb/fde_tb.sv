@@ -533,6 +533,7 @@ module fde_tb;
     else probe_result[spacing] = 2;
   endfunction
 
+`ifdef FDE_MACRO_CLOCKS
   // macro clocks
   // Pulses count from the falling edge on which bin_ready is first seen high after reset, when the
   // initialization has ended. A falling edge takes in every pulse of the rising edge before it.
@@ -595,6 +596,7 @@ module fde_tb;
       check_macro_clock(history, "access", macro_reads(history), model.history_clocks[bank / 2]);
     end
   endfunction
+`endif
 
   // sources and sinks change on the falling edge, away from the sampling edge
   always @(negedge clk) begin
@@ -836,7 +838,9 @@ module fde_tb;
     int total;
     if (concluded) return;
     concluded = 1;
+`ifdef FDE_MACRO_CLOCKS
     check_macro_clocks();
+`endif
     total = failures + protocol_errors;
     $display("run %s seed %0d: %0d cycles, %0d slots, %0d samples, %0d error words, %0d resets, %0d updates started, %0d steps",
              test_name, seed, cycle, slots_accepted, samples_accepted, words_accepted, reset_count,
