@@ -75,3 +75,10 @@ export HOLD_MARGIN      ?= 2
 export ROUTE_THREADS    ?= 8
 # fill cells of each Vt, so that every gap matches the implant of its neighbours
 export FILL_CELLS       ?= DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+
+# eco
+# Slew and load are repaired to 10% inside their limits, setup and hold to the
+# margins of the clock tree stage. ECO_EDITS names a script of netlist edits.
+export ECO_SLEW_MARGIN  ?= 10
+export ECO_CAP_MARGIN   ?= 10
+export ECO_EDITS        ?=

@@ -13,9 +13,14 @@ KLAYOUT       ?= klayout
 export FLOW_DIR FLOW_SDC
 
 FLOW_STAGES   := floorplan pins macros tapcells pdn scan_swap global_place scan_stitch detail_place \
-                 cts groute fill droute
-TREE_STAGES   := groute fill droute final final_report
-FLOW_SETTINGS := $(shell sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' $(FLOW_DIR)/config.mk)
+                 cts groute fill droute eco
+TREE_STAGES   := groute fill droute eco final final_report
+CONFIG_SETTINGS := $(shell sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' $(FLOW_DIR)/config.mk)
+
+# the eco settings stamp the eco stage alone, so that a change of them reruns nothing before it
+FLOW_SETTINGS := $(filter-out ECO_%,$(CONFIG_SETTINGS))
+eco_settings  := $(filter ECO_%,$(CONFIG_SETTINGS))
+eco_files     := $(ECO_EDITS)
 
 # stage inputs
 floorplan_input    := $(SYNTH_NETLIST)
@@ -32,7 +37,8 @@ cts_input          := $(FLOW_BUILD)/detail_place/detail_place.odb
 groute_input       := $(FLOW_BUILD)/cts/cts.odb
 fill_input         := $(FLOW_BUILD)/groute/groute.odb
 droute_input       := $(FLOW_BUILD)/fill/fill.odb
-final_input        := $(FLOW_BUILD)/droute/droute.odb
+eco_input          := $(FLOW_BUILD)/droute/droute.odb
+final_input        := $(FLOW_BUILD)/eco/eco.odb
 final_report_input := $(FLOW_BUILD)/final/$(DESIGN_NAME).odb
 final_report_sdc   := $(SHIFT_SDC)
 
@@ -48,9 +54,9 @@ place_report_scripts := region_density.py
 define flow_stamp
 $(FLOW_BUILD)/$(1)/inputs.md5: $($(1)_input) flow-force
 	@mkdir -p $$(@D)
-	@{ cat $($(1)_input) $(FLOW_SDC) $($(1)_sdc) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/$(1).tcl \
+	@{ cat $($(1)_input) $(FLOW_SDC) $($(1)_sdc) $($(1)_files) $(FLOW_DIR)/load.tcl $(FLOW_DIR)/$(1).tcl \
 	     $(addprefix $(FLOW_DIR)/,$($(1)_scripts)) ; \
-	   echo '$(foreach v,$(FLOW_SETTINGS),$(v)=$($(v)))' ; } | md5sum > $$@.new
+	   echo '$(foreach v,$(FLOW_SETTINGS) $($(1)_settings),$(v)=$($(v)))' ; } | md5sum > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 
@@ -74,6 +80,18 @@ $(FLOW_BUILD)/place_report/timing.rpt: $(FLOW_BUILD)/place_report/inputs.md5
 	    PDN_SOURCES=$(FLOW_BUILD)/pdn/power_sources.tsv \
 	    $(PNR) $(FLOW_DIR)/place_report.tcl > $(FLOW_BUILD)/place_report/place_report.log 2>&1 \
 	    || { tail -n 40 $(FLOW_BUILD)/place_report/place_report.log ; exit 1 ; }
+
+# the eco stage on a database or sdc of one's own, outside the stamps, for trials
+ECO_TRIAL_DIR   ?= $(FLOW_BUILD)/eco_trial
+ECO_TRIAL_INPUT ?= $(eco_input)
+ECO_TRIAL_SDC   ?= $(FLOW_SDC)
+
+.PHONY: eco-trial
+eco-trial:
+	mkdir -p $(ECO_TRIAL_DIR)
+	$(call flow_env,eco) STAGE_INPUT=$(ECO_TRIAL_INPUT) STAGE_DIR=$(ECO_TRIAL_DIR) FLOW_SDC=$(ECO_TRIAL_SDC) \
+	    $(PNR) $(FLOW_DIR)/eco.tcl > $(ECO_TRIAL_DIR)/eco.log 2>&1 \
+	    || { tail -n 40 $(ECO_TRIAL_DIR)/eco.log ; exit 1 ; }
 
 # final database, netlist and GDS
 FINAL_BASE := $(FLOW_BUILD)/final/$(DESIGN_NAME)

@@ -10,7 +10,7 @@ VIEWS_MACROS  := fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64
 # A placed stage is timed with an ideal clock and wires estimated from placement. Stages
 # between the clock tree and detailed routing have neither wires nor an ideal clock.
 VIEWS_PLACED_STAGES := floorplan pins macros tapcells pdn scan_swap global_place scan_stitch detail_place
-VIEWS_ROUTED_STAGES := droute final
+VIEWS_ROUTED_STAGES := droute eco final
 VIEWS_LAYOUT  := $(or $(if $(filter $(VIEWS_STAGE),$(VIEWS_PLACED_STAGES)),placed), \
                       $(if $(filter $(VIEWS_STAGE),$(VIEWS_ROUTED_STAGES)),routed), \
                       $(error views are written from a placed or a routed stage, not $(VIEWS_STAGE)))

@@ -1,0 +1,184 @@
+source $::env(FLOW_DIR)/load.tcl
+
+set start_time [clock seconds]
+set rules $platform/rcx_patterns.rules
+set edits [expr {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""}]
+
+# setup at SS, hold at FF and the limits, on extracted wires
+proc check_routed {tag} {
+    global stage_dir
+    report_checks -path_delay max -scenes ss -group_path_count 20 -fields {fanout capacitance slew} \
+        -digits 1 > $stage_dir/setup_${tag}_ss.rpt
+    report_checks -path_delay min -scenes ff -group_path_count 20 -fields {fanout capacitance slew} \
+        -digits 1 > $stage_dir/hold_${tag}_ff.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/limits_${tag}.rpt
+    set figures [dict create \
+        setup_wns_ps [sta::format_time [sta::worst_slack_cmd max] 1] \
+        setup_tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 1] \
+        setup_failing [sta::endpoint_violation_count max] \
+        hold_wns_ps [sta::format_time [sta::worst_slack_cmd min] 1] \
+        hold_tns_ps [sta::format_time [sta::total_negative_slack_cmd min] 1] \
+        hold_failing [sta::endpoint_violation_count min] \
+        slew_failing [sta::max_slew_violation_count] \
+        capacitance_failing [sta::max_capacitance_violation_count] \
+        fanout_failing [sta::max_fanout_violation_count]]
+    puts "eco: $tag $figures"
+    return $figures
+}
+
+proc failures {figures} {
+    set count 0
+    foreach key {setup_failing hold_failing slew_failing capacitance_failing fanout_failing} {
+        incr count [dict get $figures $key]
+    }
+    return $count
+}
+
+proc write_summary {lines} {
+    global stage_dir start_time
+    lappend lines "run_time_s [expr {[clock seconds] - $start_time}]"
+    set summary [open $stage_dir/summary.txt w]
+    puts $summary [join $lines \n]
+    close $summary
+}
+
+extract_parasitics -ext_model_file $rules -for_timing
+set before [check_routed before]
+set summary_lines {}
+dict for {key value} $before { lappend summary_lines "before_$key $value" }
+
+# a clean database is passed on as a copy of its file, so the final views stay byte for byte
+if {[failures $before] == 0 && !$edits} {
+    puts "eco: no setup, hold, slew, capacitance or fanout violation, database unchanged"
+    file copy -force $::env(STAGE_INPUT) $stage_dir/eco.odb
+    file copy -force [file rootname $::env(STAGE_INPUT)].def $stage_dir/eco.def
+    write_summary [linsert $summary_lines 0 "state unchanged"]
+    exit
+}
+
+# cells and connections before the round
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
+
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    dict set old_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin]]
+}
+set old_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set old_nets [$net getName] [net_pins $net]
+}
+
+# repair
+# Cells are sized and buffered only. Logic is not rebuilt and the clock tree
+# stays, so that the frozen logic and clock tree checks still hold.
+remove_fillers
+global_route -start_incremental
+if {$edits} {
+    source $::env(ECO_EDITS)
+}
+if {$edits || [dict get $before slew_failing] + [dict get $before capacitance_failing]
+        + [dict get $before fanout_failing] > 0} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+}
+if {$edits || [dict get $before setup_failing] > 0} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_remap -skip_cell_moves -skip_last_gasp
+}
+if {$edits || [dict get $before hold_failing] > 0} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_cell_moves
+}
+
+set added 0
+set resized 0
+set moved 0
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $old_cells $name]} {
+        incr added
+    } elseif {[lindex [dict get $old_cells $name] 0] ne [[$inst getMaster] getName]} {
+        incr resized
+    } elseif {[lindex [dict get $old_cells $name] 1] ne [$inst getOrigin]} {
+        incr moved
+    } else {
+        continue
+    }
+    dict set touched $name 1
+}
+puts "eco: $added cells added, $resized resized, $moved moved by the repair"
+
+# only new and changed cells are legalized
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $touched [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# the decaps carry M1 shapes, so the rows are filled again before the route
+set fill_masters {}
+foreach vt $::env(FLOW_VT) {
+    foreach cell $::env(FILL_CELLS) { lappend fill_masters ${cell}_ASAP7_75t_$vt }
+}
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# wires of changed nets
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set changed [expr {![dict exists $old_nets $name] || [dict get $old_nets $name] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+        if {$changed} break
+        set changed [dict exists $touched [[$iterm getInst] getName]]
+    }
+    if {!$changed} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+
+global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route -output_drc $stage_dir/eco_drc.rpt -verbose 1
+detailed_route -check_only -output_drc $stage_dir/check_drc.rpt
+set_thread_count $::env(FLOW_THREADS)
+set markers 0
+set report [open $stage_dir/check_drc.rpt]
+foreach line [split [read $report] \n] {
+    if {[string match "violation type*" $line]} { incr markers }
+}
+close $report
+
+# the database is written before extraction, which drops the router's patches
+save_stage eco
+
+extract_parasitics -ext_model_file $rules -for_timing
+set after [check_routed after]
+dict for {key value} $after { lappend summary_lines "after_$key $value" }
+lappend summary_lines "cells_added $added" "cells_resized $resized" "cells_moved $moved" \
+    "nets_rerouted $rerouted" "router_violations $markers"
+write_summary [linsert $summary_lines 0 "state repaired"]
+
+if {[failures $after] > 0 || $markers > 0} {
+    error "eco: [failures $after] violations and $markers router markers left after the round"
+}
