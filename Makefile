@@ -112,6 +112,29 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 clean-synth:
 	rm -rf $(SYNTH_DIR) $(STAMP_DIR)/synth.md5
 
+# layout ECO
+# A change asked for after the freeze is made in a copy of the project, with every
+# patch of eco/ applied, and starts from the frozen routed database. The project
+# itself keeps its RTL and scripts and still rebuilds the frozen layout.
+ECO_COPY := $(BUILD_DIR)/eco_copy
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+FROZEN_ROUTE := $(BUILD_DIR)/droute/droute
+
+.PHONY: eco-copy eco-copy-check
+
+eco-copy: $(FROZEN_ROUTE).odb
+	rm -rf $(ECO_COPY)
+	mkdir -p $(ECO_COPY)/$(dir $(FROZEN_ROUTE))
+	git ls-files -z | tar -c --null -T - | tar -x -C $(ECO_COPY)
+	$(foreach patch,$(ECO_PATCHES),patch -d $(ECO_COPY) -p1 < $(patch) &&) true
+	cp $(FROZEN_ROUTE).odb $(FROZEN_ROUTE).def $(ECO_COPY)/$(dir $(FROZEN_ROUTE))
+	$(MAKE) -C $(ECO_COPY) -o $(FROZEN_ROUTE).odb final final-report
+	cat $(ECO_COPY)/$(BUILD_DIR)/eco/summary.txt
+
+# the frozen items and the route of the copy's layout
+eco-copy-check:
+	cd $(ECO_COPY) && signoff run signoff/$(TOP)_eco.toml --only frozen,routing --out $(BUILD_DIR)/signoff-eco
+
 # equivalence with the rtl
 # A netlist of the physical flow has its scan chains stitched, so scan_en is held at 0 and
 # scan_out is taken off both designs. The scan swap also places SLVT scan flops.
