@@ -94,7 +94,9 @@ database (``build/fde/droute/droute.odb`` and its DEF) into the copy's build
 folder. It then runs ``make final final-report`` there with that database
 marked as up to date, so the copy runs only the eco stage, the final database,
 the GDS and the timing report. ``make eco-copy-check`` runs the sign-off items
-``frozen`` and ``routing`` in the copy, with ``signoff/fde_eco.toml``.
+``frozen`` and ``routing`` in the copy, with ``signoff/fde_eco.toml``. The
+frozen check refuses a final layout that equals its start, so while the copy's
+final DEF is the frozen one the target only says so.
 
 A timing-only change needs only a patch to ``flow/config.mk`` or to the
 constraints. A functional change cannot be computed by any tool, so its patch
