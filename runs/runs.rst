@@ -62,3 +62,12 @@ estimates.
      - 0
      - 0
      - 12,358 cells, 3,036 macros
+   * - `eco stage trial <eco_stage.rst>`_
+     - f25e02f, trial script 2e6e2d1
+     - eco stage on the routed database, 645 ps and 16 ps hold uncertainty
+     - -5.0 to +9.7
+     - -14.0 to 0
+     - -3.1 to +2.4
+     - 0
+     - 0
+     - 85,912 cells (1,744 added)
