@@ -79,9 +79,9 @@ ended with none, and its check of the whole layout found none.
    * - router markers
      -
      - 0
-   * - cells, SLVT share
-     - 84,168, 16.7%
-     - 85,912, 16.7%
+   * - cells, cell area, SLVT share
+     - 84,168, 12,358 um2, 16.7%
+     - 85,912, 12,492 um2, 16.7%
 
 The stage took 17 s (21 s for the make call). Of that, the two repairs took
 4.9 s, detailed routing on 8 threads 3.6 s and each extraction 2 to 3 s. A

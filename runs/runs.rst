@@ -70,4 +70,4 @@ estimates.
      - -3.1 to +2.4
      - 0
      - 0
-     - 85,912 cells (1,744 added)
+     - 12,492 cells, 3,036 macros
