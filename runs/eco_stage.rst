@@ -85,7 +85,9 @@ ended with none, and its check of the whole layout found none.
 
 The stage took 17 s (21 s for the make call). Of that, the two repairs took
 4.9 s, detailed routing on 8 threads 3.6 s and each extraction 2 to 3 s. A
-second run gave the same DEF.
+second run gave the same DEF. With the project's own period and hold
+uncertainty (``--period 667 --hold-uncertainty 8``) the stage left the
+database unchanged, and the trial script failed as it should (exit 1).
 
 Sign-off on the trial layout
 ----------------------------
