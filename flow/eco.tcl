@@ -52,6 +52,10 @@ if {[failures $before] == 0 && !$edits} {
     puts "eco: no setup, hold, slew, capacitance or fanout violation, database unchanged"
     file copy -force $::env(STAGE_INPUT) $stage_dir/eco.odb
     file copy -force [file rootname $::env(STAGE_INPUT)].def $stage_dir/eco.def
+
+    # the copies keep the date of the routed files, which would leave the stage out of date
+    file mtime $stage_dir/eco.odb [clock seconds]
+    file mtime $stage_dir/eco.def [clock seconds]
     write_summary [linsert $summary_lines 0 "state unchanged"]
     exit
 }
