@@ -4,7 +4,8 @@ Eco stage
 The eco stage (``flow/eco.tcl``, commit f25e02f) was run on the routed
 database of the current build, first in the flow and then once under
 tightened constraints from ``tests/faults/eco_tight_clock.py`` (commit
-2e6e2d1). Figures are from the stage's own extraction. Those that rest on the
+2e6e2d1). Commit f499e89, which only dates the copied database, gave the same
+DEF in both runs. Figures are from the stage's own extraction. Those that rest on the
 typical-only SRAM views are estimates.
 
 Frozen layout
