@@ -42,7 +42,7 @@ export PDN_M9_PITCH     ?= 5.4
 export PDN_M9_OFFSET    ?= 1.0
 export PDN_MACRO_HALO   ?= 1.08
 export PDN_STACK_CUTS   ?= 2
-export PDN_MACRO_CUTS   ?= 12
+export PDN_MACRO_CUTS   ?= 4
 export PDN_CUT_PITCH    ?= 0.114
 # the modem feeds the straps from Pad-layer lines that cross the block east to
 # west, one line of each net every PDN_FEED_PITCH, the two nets half a pitch apart
@@ -74,7 +74,7 @@ export CTS_MACRO_BUFFER ?= BUFx12f_ASAP7_75t_L
 export SETUP_MARGIN     ?= 10
 # hold is repaired only where it misses the margin, and only up to it; the
 # margin allows for a top, where hold reads a few ps worse than in the block
-export HOLD_MARGIN      ?= 10
+export HOLD_MARGIN      ?= 8
 
 # routing
 export ROUTE_THREADS    ?= 8
@@ -82,8 +82,12 @@ export ROUTE_THREADS    ?= 8
 export FILL_CELLS       ?= DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
 
 # eco
-# Slew and load are repaired to 10% inside their limits, setup and hold to the
-# margins of the clock tree stage. ECO_EDITS names a script of netlist edits.
+# Slew and load are repaired to 10% inside their limits and setup to the margin
+# of the clock tree stage. Hold is mended on the extracted wires wherever it is
+# under ECO_HOLD_MARGIN, which keeps 5 ps at FF for a top once sign-off's own
+# extraction, about 0.5 ps lower, has read it. ECO_EDITS names a script of
+# netlist edits.
 export ECO_SLEW_MARGIN  ?= 10
+export ECO_HOLD_MARGIN  ?= 5.5
 export ECO_CAP_MARGIN   ?= 10
 export ECO_EDITS        ?=

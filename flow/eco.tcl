@@ -4,6 +4,14 @@ set start_time [clock seconds]
 set rules $platform/rcx_patterns.rules
 set edits [expr {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""}]
 
+# hold ends at FF under a slack, counted from an end report
+proc hold_ends_under {margin} {
+    with_output_to_variable text {
+        report_checks -path_delay min -scenes ff -slack_max $margin -format end -group_path_count 100000
+    }
+    return [regexp -all -line {^\S+.*\s-?[0-9.]+ \((VIOLATED|MET)\)\s*$} $text]
+}
+
 # setup at SS, hold at FF and the limits, on extracted wires
 proc check_routed {tag} {
     global stage_dir
@@ -19,6 +27,7 @@ proc check_routed {tag} {
         hold_wns_ps [sta::format_time [sta::worst_slack_cmd min] 1] \
         hold_tns_ps [sta::format_time [sta::total_negative_slack_cmd min] 1] \
         hold_failing [sta::endpoint_violation_count min] \
+        hold_under_margin [hold_ends_under $::env(ECO_HOLD_MARGIN)] \
         slew_failing [sta::max_slew_violation_count] \
         capacitance_failing [sta::max_capacitance_violation_count] \
         fanout_failing [sta::max_fanout_violation_count]]
@@ -28,7 +37,7 @@ proc check_routed {tag} {
 
 proc failures {figures} {
     set count 0
-    foreach key {setup_failing hold_failing slew_failing capacitance_failing fanout_failing} {
+    foreach key {setup_failing hold_under_margin slew_failing capacitance_failing fanout_failing} {
         incr count [dict get $figures $key]
     }
     return $count
@@ -96,8 +105,9 @@ if {$edits || [dict get $before slew_failing] + [dict get $before capacitance_fa
 if {$edits || [dict get $before setup_failing] > 0} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_remap -skip_cell_moves -skip_last_gasp
 }
-if {$edits || [dict get $before hold_failing] > 0} {
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_cell_moves
+# hold is mended only at the ends under the margin, and only up to it
+if {$edits || [dict get $before hold_under_margin] > 0} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -hold_beyond 0 -skip_cell_moves
 }
 
 set added 0

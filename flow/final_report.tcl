@@ -36,5 +36,14 @@ if {$mode eq "func"} {
     puts $summary "cell_area_um2 [format %.1f [expr {double([dict get $counts area]) / $dbu / $dbu}]]"
     puts $summary "slvt_pct [format %.1f [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]]"
     puts $summary "fill_cells [dict get $counts fill]"
+
+    # leakage of each corner; the sram share comes from their typical views
+    foreach scene {ss ff} {
+        with_output_to_variable text { report_power -scene $scene -digits 4 }
+        if {![regexp -line {^Total\s+\S+\s+\S+\s+(\S+)} $text -> leakage]} {
+            error "final_report: no total leakage at $scene"
+        }
+        puts $summary "leakage_${scene}_mw [format %.2f [expr {$leakage * 1e3}]]"
+    }
 }
 close $summary
