@@ -41,18 +41,212 @@ adaptation (``CONTROL.freeze = 1``), waits at least 16 cycles, and then sends
 for each word a ``TAP_STAGE`` write followed by a tap write. A tap write that
 is refused (status 1) changes nothing and can be sent again.
 
-Clock and reset
----------------
+Reset
+-----
 
-``clk`` enters at the north edge and must be 1.5 GHz in operation and 200
-MHz or slower in scan shift. ``rst_n`` is synchronous to ``clk`` and must be
-low for at least 4 cycles. The first transfer is accepted 132 cycles after
-``rst_n`` is first sampled high.
+``rst_n`` is synchronous to ``clk`` and must be low for at least 4 cycles. The
+first transfer is accepted 132 cycles after ``rst_n`` is first sampled high.
+
+Physical
+--------
+
+The block is a hard macro of 126.738 x 187.920 um (23,817 um2), with its long
+edges west and east and the core 2.16 um inside the outline on every side. It
+abuts its transform block on the west edge. The top may place it in R0 or MX.
+MX keeps every pin on its edge and swaps the X and Y halves of the west pin
+column, which the transform block's pin order must then follow. MY and the
+rotations would put the transform streams on the wrong edge.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pitch
+     - order (north to south, or west to east on the north edge)
+   * - west
+     - M4
+     - 0.528 um
+     - ``eq_x_*`` (y 167.868 to 184.236), ``ebin_x_*``, ``td_x_*``,
+       ``err_x_*``, ``bin_x_*`` (100.284 to 116.652), the 23 valid, ready,
+       last, cfg and block bits of every stream (88.140 to 99.756), then
+       ``bin_y_*``, ``err_y_*``, ``td_y_*``, ``ebin_y_*`` and ``eq_y_*``
+       (3.660 to 20.028), 32 pins a group
+   * - east
+     - M4
+     - 0.48 um
+     - ``sym_x_*`` and ``x_dec`` (94.668 to 114.348), ``sym_valid`` and
+       ``sym_ready`` (93.708, 94.188), ``sym_y_*`` and ``y_dec`` (73.548 to
+       93.228)
+   * - north
+     - M5
+     - 1.92 um within a chain's pair
+     - ``scan_in[k]`` and ``scan_out[k]`` pairs from x 5.004 to 121.692,
+       with ``scan_en``, ``clk`` and ``rst_n`` at x 63.180, 63.372 and 63.564
+
+Each pin is a small rectangle on its track at the outline (0.084 by 0.024 um
+on M4), as the abstract gives it. The transform block's matching pins must
+face these across the abutment on the same M4 tracks, so that the streams
+join without a channel. The block needs no halo beyond its outline.
+
+The top may use no layer from M1 to M9 over the block. The Pad layer is free,
+and carries the top's power lines (see Power).
+
+Power
+-----
+
+The block has one supply, VDD at 0.7 V, and ground, VSS. Its grid ends in 45
+M9 straps, 1.6 um wide and running north to south, VDD and VSS alternating
+every 2.7 um (x 3.16 + 5.4 k for VDD, 5.86 + 5.4 k for VSS, from the outline's
+lower left corner). These straps are the supply pins of the abstract.
+
+The top feeds the straps from Pad-layer lines that cross the block from west
+to east: 4 um wide, one VDD and one VSS line every 22.95 um, the two nets
+11.475 um apart, at y = 5.897 + 22.95 k for VDD and 17.372 + 22.95 k for VSS
+(k = 0 to 7, line centres, from the outline's lower left corner; in MX the
+positions mirror about y = 93.96 um). Each line joins every strap of its net
+that it crosses with an array of V9 cuts. The lines are straight, keep 7.5 um
+between neighbours (the Pad rule asks for 2 um, or 3 um beside a line over 12
+um wide) and continue across both instances, so a top that carries its own
+grid on the Pad layer draws them as part of it. The 360 crossings are the
+sign-off's power sources (``signoff/feed.toml``, written by ``make feed``).
+
+The 3% static drop of each rail is shared between the two levels, since their
+drops add:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share of 3%
+     - measured
+   * - block, from the crossings to the cells and SRAM supply pins
+     - 2.4% (16.8 mV)
+     - 2.25% (VSS), 1.52% (VDD)
+   * - top, from its supply to the crossings
+     - 0.6% (4.2 mV)
+     - not measured here
+
+The measured figures come from the whole sign-off of commit a24d89e on the
+workload. The block's worst points are the supply pins of the two
+error-buffer SRAMs (``u_ebuf_x``, ``u_ebuf_y``), each taken at 4 mW. Every standard cell stays
+below 1.06% (7.4 mV, VSS). The feed cannot be thinned: with the lines at twice the
+pitch the drop reached 3.01% (VSS), and with the straps fed only at their
+north and south ends 12.3% (VSS) (runs/power_feed.rst). Each line carries
+about 26 mA of the block's 208 mA. With the kit's sheet resistance of the Pad
+layer (0.4 ohm a square, as M9), a 4 um line stays within the top's 0.6% only
+if the top feeds it at least every 40 um along its length, for example from
+bumps or wider Pad trunks over the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - power on the workload, TT
+     - 145.4 mW (estimate)
+   * - leakage, SS
+     - 2.97 mW (estimate)
+   * - leakage, FF
+     - 1.44 mW (estimate)
+   * - each SRAM, for the drop
+     - 4 mW
+
+Power and drop rest on the typical-only SRAM views and on the 4 mW taken for
+each SRAM, so they are estimates.
+
+Clock
+-----
+
+``clk`` enters at the north edge (x 63.372 um, M5) and drives one BUFx16f, the
+root of the block's tree. The top balances its tree against the insertion
+delay that the timing models give, which the table repeats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - insertion delay, early (SRAM clock pins) and late (latest register),
+       for a clock edge without slew
+     - 128.2 and 254.6 ps (mean at the port registers 266.4 ps)
+     - 77.5 and 158.8 ps (mean at the port registers 162.9 ps)
+   * - skew over the 521 port registers
+     - 8.1 ps
+     - 5.5 ps
+
+At the pin the clock must meet:
+
+- 1.5 GHz (667 ps) in operation and 200 MHz (5 ns) or slower in scan shift;
+- a slew no worse than a BUFx2 driving the pin, as the constraints assume;
+- an uncertainty of at most 20 ps for setup and 8 ps for hold, which the
+  block's budgets already contain and the top must not add again inside the
+  block.
+
+Timing at the ports
+-------------------
+
+Every port has a register of its own behind it, and every budget counts from
+the mean clock arrival at the port registers. An input must arrive within its
+share of the period after that arrival, and an output is valid within its
+share. The neighbours' registers must be clocked within the port-register
+skew of that mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - budget, setup
+     - hold
+   * - transform streams in
+     - ``bin_*``, ``td_*``, ``ebin_*``, ``eq_ready``, ``err_ready``
+     - 40% (266.8 ps)
+     - minimum input delay 0
+   * - transform streams out
+     - ``eq_*``, ``err_*``, ``bin_ready``, ``td_ready``, ``ebin_ready``
+     - 40% (266.8 ps)
+     - minimum output delay 0
+   * - symbols out
+     - ``sym_x_*``, ``sym_y_*``, ``sym_valid``
+     - 50% (333.5 ps)
+     - minimum output delay 0
+   * - symbols in
+     - ``sym_ready``
+     - 40% (266.8 ps)
+     - minimum input delay 0
+   * - reset and scan
+     - ``rst_n``, ``scan_en``, ``scan_in*``, ``scan_out*``
+     - 40% of the period of the mode
+     - minimum delay 0
+
+For hold the block assumes that an input does not change before the mean
+clock arrival at its port registers, so a neighbour must launch from a clock
+no earlier than that arrival, through at least its own clock-to-output. The
+block's outputs change no earlier than the port registers' clock-to-output
+after the same arrival. Inputs are timed as driven by a BUFx2 and outputs as
+loaded by 3 fF on the west edge and 8 fF on the east edge. A neighbour that
+drives more weakly, or loads an output more heavily, uses some of its own
+share of the period.
+
+Scan
+----
+
+Full scan, with 16 chains of 925 flops (926 in chains 7 and 15), each from
+``scan_in[k]`` to ``scan_out[k]`` on the north edge. ``scan_en`` selects the
+scan input of every flop and is the test enable of every clock gate, so all
+clocks run while it is high. It must be low in operation, where the top holds
+it by case analysis, and may change only with the clock stopped or in shift
+at 200 MHz or slower, where it is timed to 40% of the period. Each chain
+inverts once per flop. ``fde_chains.tsv`` beside the hand-off netlist gives
+each chain's ports, length, first and last flop and inversion count (see
+Views).
 
 Views
 -----
 
-The views are written from the signed-off layout by ``make views`` into
+The views are written from the final layout by ``make views`` into
 ``build/fde/views`` and checked by ``make views-check``. Each timing view is
 written in a session of its own, with the parasitics of its own corner and
 with the operating constraints less ``set_driving_cell``, so that no driver of
@@ -148,8 +342,8 @@ Each model is read back alone as the top reads it, with ``fde.lef``, a clock on
 inputs, arrivals at the outputs and insertion delay are compared with the
 block's own timing at the same corner, from its own parasitics. Every
 difference must stay within 5 ps. The insertion delay is compared without
-derates on both sides. On the signed-off layout the worst differences
-(model less block) were:
+derates on both sides. On the layout of commit a24d89e the worst
+differences (model less block) were:
 
 .. list-table::
    :header-rows: 1
@@ -158,23 +352,24 @@ derates on both sides. On the signed-off layout the worst differences
      - SS (ps)
      - FF (ps)
    * - input setup (required time)
-     - -4.22 (``td_valid``, fall)
-     - -1.68 (``bin_valid``, fall)
+     - -4.41 (``td_valid``, fall)
+     - -1.88 (``eq_ready``, fall)
    * - input hold (required time)
      - +0.01
-     - -0.01
+     - +0.01
    * - clock to output, late
-     - -1.64 (``err_y_q[1]``, fall)
-     - -0.74 (``err_y_i[3]``, fall)
+     - -1.66 (``err_y_i[2]``, fall)
+     - -0.71 (``err_y_i[2]``, rise)
    * - clock to output, early
-     - -1.54 (``td_ready``, rise)
-     - -1.00 (``td_ready``, rise)
+     - -2.94 (``td_ready``, rise)
+     - -1.99 (``td_ready``, rise)
    * - insertion delay of ``clk``
      - 0.00
      - 0.00
 
 A negative setup difference means that the model asks the input to arrive
-earlier than the block needs. The insertion delays are:
+earlier than the block needs. The insertion delays, for a clock edge
+without slew at the pin, are:
 
 .. list-table::
    :header-rows: 1
@@ -183,19 +378,22 @@ earlier than the block needs. The insertion delays are:
      - rise, early and late (ps)
      - fall, early and late (ps)
    * - SS
-     - 166.2, 260.9
-     - 165.6, 271.4
+     - 128.2, 254.6
+     - 125.4, 265.5
    * - FF
-     - 103.5, 168.1
-     - 105.5, 178.4
+     - 77.5, 158.8
+     - 78.3, 166.2
+
+The early delay ends at the SRAM clock pins, which are clocked ahead of the
+registers, and the late one at the latest register.
 
 The kit gives the three SRAM types a typical Liberty view only. Both corners
 time them from that view, with a derate of 0.90 early and 1.10 late, so every
-figure that passes through an SRAM is an estimate. At either corner no port's
-worst setup or hold path, and no worst clock-to-output path, starts or ends at
-an SRAM, so the port arcs are not affected. The early insertion delay ends at
-an SRAM's clock pin but counts only the tree's buffers and wires. The models'
-minimum period of ``clk`` (665.9 ps at SS, 383.1 ps at FF) counts the paths
+figure that passes through an SRAM is an estimate. Every port has a register
+of its own, so no port arc passes through an SRAM; whether any port arc does
+was not traced on this layout. The early insertion delay ends at an SRAM's
+clock pin but counts only the tree's buffers and wires. The models'
+minimum period of ``clk`` (667.0 ps at SS, 378.2 ps at FF) counts the paths
 into and out of the SRAMs and is an estimate.
 
 Scan chains

@@ -47,6 +47,39 @@ out. The placer now skips such a strap, and the check passes.
    * - mutants caught, coverage
      - 30 of 30 and 18 of 20, 99.8% of lines and branches
 
+Worst paths
+-----------
+
+These lines come from ``signoff run signoff/fde.toml --only slack --out
+build/so-slack``. It judged the layout of d8fdfe2 as rebuilt by the flow at
+commit 55efb37 (``make route THREADS=4``), whose final DEF is identical to the
+signed-off one (md5 d209583a20695ce3c6f6a444b7997510). The shift lines give
+the worst setup path at SS and then the worst hold path at FF.
+
+Setup, func, SS::
+
+  25.5 ps  u_cr_x.u_sincos.s[11]$_DFF_P_ -> u_cr_x.rows_i[21]$_DFF_P_
+  26.0 ps  u_filter_x.tap_c0[41]$_DFF_P_ -> u_filter_x.sum_i[24]$_DFF_P_
+  26.0 ps  u_filter_x.two_c1[28]$_DFF_P_ -> u_filter_x.sum_q[13]$_DFF_P_
+  26.5 ps  u_filter_x.one_c0[22]$_DFF_P_ -> u_filter_x.sum_i[30]$_DFF_P_
+  26.5 ps  u_filter_x.tap_c1[48]$_DFF_P_ -> u_filter_x.sum_q[12]$_DFF_P_
+
+Hold, func, FF::
+
+  4.9 ps  u_filter_x.one_c1[17]$_DFF_P_               -> u_filter_x.total_i[33]$_DFF_P_
+  5.4 ps  u_update_y.e_one_c3[1]$_DFF_P_              -> u_update_y.e_negative_c7[3]$_DFF_P_
+  5.5 ps  u_filter_y.tap_c1[30]$_DFF_P_               -> u_filter_y.tap_c1[41]$_DFF_P_
+  5.6 ps  u_update_y.u_rotate.negative_c0[12]$_DFF_P_ -> u_update_y.u_rotate.negative_c2[6]$_DFF_P_
+  5.7 ps  u_filter_y.one_c0[6]$_DFF_P_                -> u_filter_y.two_c1[30]$_DFF_P_
+
+Shift, SS and FF::
+
+  2267.6 ps  u_sym_fifo.out_data[20]$_DFFE_PP_ -> sym_x_q[4]
+     4.9 ps  u_filter_x.one_c1[17]$_DFF_P_     -> u_filter_x.total_i[33]$_DFF_P_
+
+Own checks
+----------
+
 The project's own checks were run on the same final netlist: the scan shift
 through all 16 chains (925 and 926 flops), the four-state reset check, the
 latency check (128, 10 and 9 cycles), the lane fanout (worst 21 loads), the

@@ -71,3 +71,48 @@ estimates.
      - 0
      - 0
      - 12,492 cells, 3,036 macros
+   * - `macro clock count <macro_clocks.rst>`_
+     - 922c2b6
+     - bench, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `clock spread and hold repair <clock_spread_and_hold.rst>`_, hold margin 5 ps
+     - 5435b53 with HOLD_MARGIN 5
+     - GDS, sign-off slack, clocks, electrical
+     - +26.6
+     - 0
+     - +1.3
+     - 0
+     - 0 router markers
+     - 12,218 cells
+   * - the same, hold margin 10 ps, 12 cuts in the SRAM stacks
+     - 5435b53
+     - GDS, sign-off slack, power and drop
+     - +23.1
+     - 0
+     - +4.3
+     - 0
+     - 0 router markers
+     - 12,309 cells
+   * - `closure sign-off <closure_signoff.rst>`_
+     - a24d89e
+     - GDS, whole sign-off
+     - +25.1
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 12,254 cells, 3,036 macros
+   * - `power feed <power_feed.rst>`_
+     - a24d89e
+     - sign-off power and drop with three feeds
+     -
+     -
+     -
+     -
+     -
+     -
