@@ -131,6 +131,9 @@ requirements, and is handled the same way.
        at every crossing. The integration notes give the feed points, which
        are the sign-off's power sources.
      - sign-off ``ir`` per rail with the feed points of the integration notes
+       (Pad-layer lines every 22.95 um a net): 2.25% at the error-buffer
+       SRAMs, which have one full strap of each net over their pins, and the
+       same run with thinner feeds (power feed record)
    * - S1
      - Every command takes a slot from a bin stream that has none to spare,
        so a read-back of all taps during traffic puts the stream two blocks
