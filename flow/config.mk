@@ -84,9 +84,9 @@ export FILL_CELLS       ?= DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLE
 # eco
 # Slew and load are repaired to 10% inside their limits and setup to the margin
 # of the clock tree stage. Hold is mended on the extracted wires wherever it is
-# under ECO_HOLD_MARGIN, which keeps 5 ps at FF for a top once sign-off's own
-# extraction, about 0.5 ps lower, has read it. ECO_EDITS names a script of
-# netlist edits.
+# under ECO_HOLD_MARGIN. Sign-off's own extraction has read hold within 0.5 ps
+# of the stage's, so about 5 ps stay at FF for a top. ECO_EDITS names a script
+# of netlist edits.
 export ECO_SLEW_MARGIN  ?= 10
 export ECO_HOLD_MARGIN  ?= 5.5
 export ECO_CAP_MARGIN   ?= 10
