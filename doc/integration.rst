@@ -52,10 +52,12 @@ Physical
 
 The block is a hard macro of 126.738 x 187.920 um (23,817 um2), with its long
 edges west and east and the core 2.16 um inside the outline on every side. It
-abuts its transform block on the west edge. The top may place it in R0 or MX.
-MX keeps every pin on its edge and swaps the X and Y halves of the west pin
-column, which the transform block's pin order must then follow. MY and the
-rotations would put the transform streams on the wrong edge.
+abuts its transform block on the west edge. The top places it in R0. MX
+keeps every pin on its edge and swaps the X and Y halves of the west pin
+column, so it is allowed if the transform block's pin order and the feed
+lines follow. The abstract declares no symmetry, so a placer takes MX only
+where the top asks for it. MY and the rotations would put the transform
+streams on the wrong edge.
 
 .. list-table:: Pins by edge
    :header-rows: 1
