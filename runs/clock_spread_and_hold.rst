@@ -154,9 +154,9 @@ Before and after
    * - utilization after the tree, after routing
      - 68.6%, 68.9%
      - 68.5%, 68.5%
-   * - setup slack, func, SS
-     - +25.5 ps
-     - +25.1 ps
+   * - setup slack, func, SS and FF
+     - +25.5 and +192.3 ps
+     - +25.1 and +188.6 ps
    * - hold slack, func, SS and FF
      - +13.2 and +4.9 ps
      - +13.1 ps and +6.1 ps
