@@ -116,3 +116,12 @@ estimates.
      -
      -
      -
+   * - `release 1.0 <release_1_0.rst>`_
+     - a441dce, new checkout
+     - GDS, whole sign-off, release bars, own checks, CI
+     - +25.1
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 12,254 cells, 3,036 macros

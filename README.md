@@ -60,6 +60,22 @@ Open and weak points, none of which fails a limit:
   ([runs/clock_spread_and_hold.rst](runs/clock_spread_and_hold.rst)).
 - Flat timing across a hierarchy does not apply, since the block is one level.
 
+Release 1.0
+-----------
+
+Release 1.0 is commit a441dce. From a new checkout with an empty build
+folder, `make signoff` ended `SIGNOFF PASS fde: 29 passed` and passed the 13
+own checks and selftests, `signoff run signoff/fde.toml --release` ended
+`SIGNOFF PASS`, and `.ci/run` passed 20 of 20 steps
+([runs/release_1_0.rst](runs/release_1_0.rst)). Its layout is byte for byte
+that of a24d89e, whose figures the table gives. The release holds the RTL and
+testbench, the constraints of both modes, the flow from synthesis to GDS with
+its eco stage, the sign-off configuration, and the hand-off views that
+`make views` writes: routed GDS, LEF abstract, Liberty at SS and FF, scan
+netlist with its chain table, SPEF and SDC. The modem top works from
+[doc/integration.rst](doc/integration.rst). Later commits change only documents
+and run records, and the release commit stays buildable as it is.
+
 Documents
 ---------
 
