@@ -131,10 +131,11 @@ drops add:
 
 The measured figures come from the whole sign-off of commit a24d89e on the
 workload. The block's worst points are the supply pins of the two
-error-buffer SRAMs (``u_ebuf_x``, ``u_ebuf_y``), each taken at 4 mW. Every standard cell stays
-below 1.06% (7.4 mV, VSS). The feed cannot be thinned: with the lines at twice the
-pitch the drop reached 3.01% (VSS), and with the straps fed only at their
-north and south ends 12.3% (VSS) (runs/power_feed.rst). Each line carries
+error-buffer SRAMs (``u_ebuf_x``, ``u_ebuf_y``), each taken at 4 mW. No
+standard cell drops more than 1.06% (7.4 mV, VSS). The feed cannot be
+thinned: with the lines at twice the pitch the drop reached 3.01% (VSS), and
+with the straps fed only at their north and south ends 12.3% (VSS), as the
+power feed record gives. Each line carries
 about 26 mA of the block's 208 mA. With the kit's sheet resistance of the Pad
 layer (0.4 ohm a square, as M9), a 4 um line stays within the top's 0.6% only
 if the top feeds it at least every 40 um along its length, for example from
@@ -172,8 +173,12 @@ delay that the timing models give, which the table repeats.
      - FF
    * - insertion delay, early (SRAM clock pins) and late (latest register),
        for a clock edge without slew
-     - 128.2 and 254.6 ps (mean at the port registers 266.4 ps)
-     - 77.5 and 158.8 ps (mean at the port registers 162.9 ps)
+     - 128.2 and 254.6 ps
+     - 77.5 and 158.8 ps
+   * - mean arrival at the port registers, as sign-off reads it (derated,
+       with a BUFx2 driving the pin)
+     - 266.4 ps
+     - 162.9 ps
    * - skew over the 521 port registers
      - 8.1 ps
      - 5.5 ps
