@@ -144,11 +144,7 @@ foreach inst $locked {
 }
 
 # the decaps carry M1 shapes, so the rows are filled again before the route
-set fill_masters {}
-foreach vt $::env(FLOW_VT) {
-    foreach cell $::env(FILL_CELLS) { lappend fill_masters ${cell}_ASAP7_75t_$vt }
-}
-filler_placement $fill_masters
+filler_placement [fill_masters]
 global_connect
 check_placement -verbose
 

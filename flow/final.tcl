@@ -1,9 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 
-set physical_cells $::env(TAP_CELL)
-foreach vt $::env(FLOW_VT) {
-    foreach cell $::env(FILL_CELLS) { lappend physical_cells ${cell}_ASAP7_75t_$vt }
-}
+set physical_cells [list $::env(TAP_CELL) {*}[fill_masters]]
 
 write_db $stage_dir/$::env(DESIGN_NAME).odb
 write_def $stage_dir/$::env(DESIGN_NAME).def

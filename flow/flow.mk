@@ -77,8 +77,7 @@ $(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(stage))))
 
 $(FLOW_BUILD)/place_report/timing.rpt: $(FLOW_BUILD)/place_report/inputs.md5
 	@mkdir -p $(FLOW_BUILD)/place_report
-	python3 $(FLOW_DIR)/feed_points.py $(FLOW_BUILD)/pdn/pdn.def --pitch $(PDN_FEED_PITCH) --width $(PDN_FEED_WIDTH) \
-	    --points $(FLOW_BUILD)/place_report/feed_points.tsv > /dev/null
+	$(feed_sources) --pitch $(PDN_FEED_PITCH) --points $(FLOW_BUILD)/place_report/feed_points.tsv > /dev/null
 	STAGE_INPUT=$(place_report_input) STAGE_DIR=$(FLOW_BUILD)/place_report \
 	    PDN_SOURCES=$(FLOW_BUILD)/place_report/feed_points.tsv \
 	    $(PNR) $(FLOW_DIR)/place_report.tcl > $(FLOW_BUILD)/place_report/place_report.log 2>&1 \

@@ -57,3 +57,12 @@ proc save_stage {name} {
     write_db $stage_dir/$name.odb
     write_def $stage_dir/$name.def
 }
+
+# fill and decap cells of every Vt
+proc fill_masters {} {
+    set masters {}
+    foreach vt $::env(FLOW_VT) {
+        foreach cell $::env(FILL_CELLS) { lappend masters ${cell}_ASAP7_75t_$vt }
+    }
+    return $masters
+}
