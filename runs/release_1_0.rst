@@ -5,8 +5,11 @@ Release 1.0 of ``fde`` is commit a441dce. It was checked out anew into an
 empty folder, with ``build/`` a link to an empty folder, and built and signed
 off there with the commands below. Its final DEF is byte for byte the one of
 commit a24d89e (md5 5614c6c87ddfaba34c30d653110d76d7), whose figures the README
-and the closure record give. Later commits change only documents and run
-records.
+and the closure record give. Later commits change documents and run
+records, and 9e9e53b merges repeated lists in the flow scripts. Rebuilt with
+``make route`` at that commit, the final DEF had the same md5, and the
+check selftests, the floorplan check and its selftest, the fanout, SLVT and
+scan checks passed on it. The whole sign-off was not run again there.
 
 .. list-table::
    :header-rows: 1

@@ -73,8 +73,10 @@ testbench, the constraints of both modes, the flow from synthesis to GDS with
 its eco stage, the sign-off configuration, and the hand-off views that
 `make views` writes: routed GDS, LEF abstract, Liberty at SS and FF, scan
 netlist with its chain table, SPEF and SDC. The modem top works from
-[doc/integration.rst](doc/integration.rst). Later commits change only documents
-and run records, and the release commit stays buildable as it is.
+[doc/integration.rst](doc/integration.rst). Later commits change documents and
+run records, and 9e9e53b merges repeated lists in the flow scripts; rebuilt at
+that commit, the final DEF is still byte for byte the released one. The
+release commit stays buildable as it is.
 
 Documents
 ---------
