@@ -520,14 +520,14 @@ class Fde:
         return cycle > self.last_step
 
     def advance_update(self, cycle, block, slot):
+        # a waiting block ages from its admission, whether or not its word 0 is held
         waiting = self.waiting
+        if waiting is not None and block - waiting.history_block >= 4:
+            self.drop(cycle, waiting, "stale", age=block - waiting.history_block)
+            self.waiting = waiting = None
         if waiting is not None and self.may_start(cycle):
             if waiting.held(0, cycle):
-                age = (block - waiting.tag) % TAGS
-                if age >= 4:
-                    self.drop(cycle, waiting, "stale")
-                    self.waiting = None
-                elif slot <= START_LIMIT:
+                if slot <= START_LIMIT:
                     storage = waiting.tag % HISTORY_BLOCKS
                     rotation = self.rotations[waiting.history_block]
                     self.running = Update(waiting, waiting.tag, waiting.history_block,
