@@ -21,10 +21,18 @@ must:
 - keep the waits of the interface document: ``err_ready`` never waits on a
   ``bin_``, ``eq_`` or ``td_`` transfer, while ``eq_ready`` may wait on
   anything;
-- return the error block of input block ``n`` with ``ebin_block = n`` between
-  one and three blocks after block ``n``, words 0 to 127 in order; older
-  blocks are dropped and counted;
+- return the error block of input block ``n`` with ``ebin_block = n``, words
+  0 to 127 in order, with word 0 in the window below;
 - accept that ``td_ready`` is high at most one cycle in three.
+
+Word 0 of the error block of input block ``n`` must be accepted after slot 127
+of block ``n`` and before slot 0 of block ``n + 4``. A later word 0 is dropped
+and counted up to the end of block ``n + 16``, but from then on its 4-bit tag
+reads as 1 to 3 blocks old again, and the block would be admitted against
+newer history and written into every tap. The transform block must never send
+it once slot 127 of block ``n + 16`` has been accepted, and must discard an
+error block that its own stalls have delayed that far. The interface
+document's Error blocks section gives the cycles exactly.
 
 The demapper takes the ``sym_`` stream and must never make ``sym_ready`` wait
 on this block.

@@ -145,6 +145,57 @@ its absence in slot 127, changes no slot count; it increments the
 ``FRAMING_ERRORS`` counter and sets ``STATUS.framing``. The same holds for
 ``ebin_last`` on the error stream.
 
+Error blocks
+------------
+
+The transform block returns one error block for each input block, as 128
+words at ``ebin_`` in order, with ``ebin_last`` on word 127. Word 0 of the
+error block of input block ``n`` carries ``ebin_block = n``, the tag with
+which that block left at ``eq_block``. The age of the error block is read
+with its word 0, as the tag of the block whose slot comes next at ``bin_``
+minus ``n``, modulo 16, and the block is admitted only at an age of 1 to 3
+(rule 1 of the Tap update rules in the specification). Any other error block
+is dropped and counted in ``DROPPED_BLOCKS``, and none of its words is
+written.
+
+.. list-table:: Word 0 of the error block of input block ``n``
+   :header-rows: 1
+
+   * - next slot at ``bin_`` in block
+     - age read
+     - outcome
+   * - ``n``
+     - 0
+     - dropped
+   * - ``n + 1`` to ``n + 3``
+     - 1 to 3
+     - admitted, unless the history of block ``n`` is invalid or adaptation
+       is frozen
+   * - ``n + 4`` to ``n + 16``
+     - 4 to 15, then 0
+     - dropped
+   * - ``n + 17`` to ``n + 19``
+     - 1 to 3
+     - admitted against the history of block ``n + 16``, never allowed
+
+An admitted block waits until the running update has ended. If it has not
+started when slot 0 of block ``n + 4`` is accepted, it is dropped and counted
+in that slot, even if none of its later words has arrived, and its later
+words write nothing. A stop of the error stream after word 0 therefore costs
+that one update, however long it lasts.
+
+The transform block must deliver word 0 of the error block of input block
+``n`` after the cycle in which slot 127 of block ``n`` is accepted and before
+the cycle in which slot 0 of block ``n + 4`` is accepted. A later word 0 is
+dropped up to the end of block ``n + 16``. After that the 4-bit tag reads an
+age of 1 to 3 again, and this block cannot tell the word from a timely one.
+It would admit the error block against the history of block ``n + 16``,
+which is valid by then, and add the products of unrelated errors and bins to
+every tap. The transform block must therefore never send word 0 of the error
+block of input block ``n`` in a cycle after the one in which slot 127 of
+block ``n + 16`` is accepted, and must discard an error block that is that
+late before ``ebin_``.
+
 Waits
 -----
 
@@ -324,8 +375,9 @@ Registers
      - ``DROPPED_BLOCKS``
      - rc
      - 0
-     - error blocks dropped (stale, too young, history invalid, overtaken
-       before their start, or received while frozen), 16 bits, saturating
+     - error blocks dropped (age 0 or 4 to 15 at word 0, history invalid,
+       received while frozen, replaced by a newer block or stale while
+       waiting), 16 bits, saturating
    * - 0x05
      - ``BINS_NOT_REACHED``
      - rc

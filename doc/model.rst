@@ -52,8 +52,8 @@ handles them in this order:
    word waits for its odd partner, and the odd word writes the pair to the
    error buffer and runs the overtaking check.
 4. The slot is taken: framing check, phase difference in slot 0, history
-   write, start and step of the update, then the filter output or the
-   command response.
+   write, the drop of a waiting block that has turned stale, start and step
+   of the update, then the filter output or the command response.
 5. The sample is derotated, decided and turned into its error and loop
    terms.
 6. Both carrier loops move to the next cycle, and register writes take
@@ -72,6 +72,11 @@ it, as the Memories section of the specification describes. A newer block can
 therefore rewrite the pair between the two steps. The model asserts that no
 even step reads a pair, and no step a history pair, that a newer block has
 overwritten, which checks the claims of the Tap update rules on every run.
+The assertion cannot catch a word 0 that arrives later than the interface
+document allows (section Error blocks). The model reads its age modulo 16, as
+the block does, and takes the newer block in that history storage for its
+own. The vectors send every word 0 at an age of 0 to 15, so the age read is
+the true one.
 
 Open points
 -----------
@@ -102,13 +107,6 @@ stated here.
    * - refusals
      - Status 1 and status 2 both count in ``REFUSED``. Reserved command
        bits are not checked.
-   * - stale and late start
-     - A waiting block that is stale in a slot with an index above 115 is
-       dropped in that slot, not at slot 0 of the next block.
-   * - age wrap
-     - Ages are taken modulo 16 as stated, so a block that waits for 16
-       blocks would look young again. No rule prevents such a wait if the
-       error stream stops after word 0.
    * - same-cycle order
      - A command acts before the error word of its cycle (a freeze drops a
        word 0 of the same cycle), and the error word acts before the slot's
