@@ -6,7 +6,9 @@ and read only the requirements and the plan. Each finding below is a case that
 fails under the plan as first written, with the fix that the plan and the
 specification took and the bench run or flow run that covers it. A second
 round of cases (S1 to S5) was found later by reading the plan against the
-requirements, and is handled the same way.
+requirements, and is handled the same way. Cases T1 to T6 concern the
+stale-wait fault of release 1.0 and the work plan of release 1.1 that fixes
+it.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +180,168 @@ requirements, and is handled the same way.
        no bin reads the filter copy. Earlier slots use the old tap, later
        slots the new one.
      - bench run ``test=config``: a command in slot k writing word k+1
+   * - T1
+     - The error stream stops after word 0 of block n, which is admitted and
+       waits, and resumes 16 to 19 blocks later. Staleness was checked only
+       once word 0 was held (``stale = start_ready & wait_old``), so the block
+       waited without limit. Once its 4-bit age wrapped to 0 to 3, it started
+       against history storage ``wait_block[1:0]`` and the rotation kept
+       there, which then held a newer block, and its update wrote that
+       product into every tap.
+     - high
+     - Rule 2 of the Tap update rules: a waiting block is stale, dropped and
+       counted in the first slot in which its age, counted from its
+       admission, reaches 4, whether or not its word 0 is held, and its later
+       words write nothing. The sequencer drops it with ``stale = slot_valid
+       & wait_valid & wait_old & ~admit & ~freeze_now``.
+     - bench run ``test=vectors`` with the model-vector case ``stale_wait``,
+       which must fail on the RTL of release 1.0 and pass on release 1.1
+   * - T2
+     - Dropping the word-0 condition alone drops good blocks. ``wait_old``
+       was registered from the previous ``wait_block`` in the cycle after an
+       admission, and ``wait_block`` has no reset. Block n admitted at age 3
+       right after block n-1 reads age 4 in that cycle, and the first
+       admission after reset reads X.
+     - medium
+     - The age is the waiting block's own from its admission: in the cycle
+       of an admission, ``wait_old`` is registered from the admitted block's
+       tag.
+     - case ``stale_wait``: blocks back to back at age 3, and the first
+       admission after reset
+   * - T3
+     - A block admitted at age a starts wrongly only after 16 - a to 19 - a
+       blocks (an age read as 0 also starts), so a case that resumes outside
+       that window passes on release 1.0. The model of release 1.0 stopped at
+       its assertion "history overwritten before its step" there, and the
+       bench's reference had the same stale condition, so neither could
+       check the case.
+     - medium
+     - The stall lengths are chosen by the age at the resume, 0 to 4, for
+       admission ages 1 to 3. The model and the bench's reference take the
+       new rule first, and the RTL of release 1.0 is then run against the new
+       vectors.
+     - the run of case ``stale_wait`` on release 1.0, which must fail, and on
+       release 1.1, which must pass, both recorded
+   * - T4
+     - A build of release 1.1 from scratch would place and route anew, which
+       is not an ECO, and once ``rtl/`` holds 1.1, release 1.0 could no
+       longer be rebuilt as the ECO's start.
+     - high
+     - The main branch holds 1.1. The final database of release 1.0 is
+       rebuilt from committed files with the ECO patch applied in reverse,
+       and shown by its md5 (5614c6c87ddfaba34c30d653110d76d7). ``make
+       signoff`` builds 1.1 from it by ECO.
+     - ``make signoff`` from a clean checkout, with the md5 check and the
+       frozen check judged
+   * - T5
+     - Admission wraps the same way. A word 0 that arrives 13 or more blocks
+       after its window (age 17 to 19) reads an age of 1 to 3 and is admitted
+       against the history of block n + 16, which is valid by then. The block
+       cannot see this from a 4-bit tag.
+     - medium
+     - The interface document (section Error blocks) states the window as
+       the transform block's duty: word 0 before slot 0 of block n + 4, and
+       never after slot 127 of block n + 16. The case resumes within it, and
+       every tag, age and count of the design was searched for the same
+       class.
+     - the table of tags, ages and counts below, each with its bound or test
+   * - T6
+     - The eco stage starts from the routed database, removes every fill
+       cell, and repairs timing over the whole design, and the frozen check
+       leaves placement out. A functional ECO would then keep neither the
+       placement nor the fill of release 1.0.
+     - medium
+     - The eco stage starts from the released final database with its fill,
+       removes fill only where new cells go, and repairs only the changed
+       nets. The frozen check keeps placement, with an ``except`` list built
+       from the stage's own list of changed cells.
+     - the frozen figures of the stale-wait ECO run record
+
+Tags, ages and counts
+---------------------
+
+The fault of T1 is a 4-bit age compared modulo 16 while its wait had no
+bound. The RTL (with the stale-wait change of release 1.1) and the model were
+read for every tag, age, index, pointer and count of that kind. Each one
+either cannot wrap or wraps only where its wait is bounded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - register (unit)
+     - width
+     - bound, or test
+   * - age of word 0 at admission, ``word_young`` (``u_ebin_in``)
+     - 4 bits, modulo 16
+     - The transform block delivers word 0 before slot 0 of block n + 4 and
+       never after slot 127 of block n + 16 (interface document, Error
+       blocks). Ages 0 and 4 to 15 are dropped: bench run
+       ``test=admission`` and case ``late_errors``.
+   * - age of the waiting block, ``wait_block`` and ``wait_old``
+       (``u_update_ctrl``)
+     - 4 bits, modulo 16
+     - The block is dropped in the first slot of age 4, so the difference
+       never passes 4 while ``wait_valid`` is high: case ``stale_wait``.
+   * - history storage and rotation store, block tag bits 1:0
+       (``hist_valid`` and ``rot_slot`` in ``u_update_ctrl``, ``tag_hold``
+       in ``u_phase_diff``)
+     - 2 bits, modulo 4
+     - A block is admitted at age 1 to 3, dropped while waiting at age 4,
+       and stopped by the lag limit while running, so every read comes at
+       least 12 slots ahead of block n + 4's write. The model asserts this
+       on every run.
+   * - slot index (``u_bin_in``) and error word index (``u_ebin_in``)
+     - 7 bits, modulo 128
+     - The wrap is the block boundary. Each index is compared only with
+       constants and, in the overtaking check, an odd word with the running
+       bin of the same block. ``bin_last`` and ``ebin_last`` are counted, not
+       used: bench run ``test=framing``.
+   * - ``lag`` (``u_update_ctrl``)
+     - 7 bits
+     - Loaded with the start slot index (at most 115) and counted only in
+       slots without a step. The update stops once it exceeds 115, so it
+       never passes 116: case ``late_errors``.
+   * - ``run_bin`` and ``bin_up`` (``u_update_ctrl``)
+     - 7 bits
+     - The update ends after bin 127. ``bin_up`` wraps to 0 only in the cycle
+       after the last step, when no update runs and its compares are not
+       used: case ``workload``.
+   * - ``since_step`` (``u_update_ctrl``)
+     - 5 bits
+     - Stops at 16, so the restart gap (8) and ``busy`` never see a wrap:
+       cases ``late_errors`` and ``commands``.
+   * - ``held_count`` (``u_update_ctrl``)
+     - 8 bits
+     - Loaded with a held word's index plus one (1 to 128) and never counted
+       on, so it cannot wrap.
+   * - ``init_addr`` (``u_update_ctrl``)
+     - 7 bits
+     - One pass from 0 to 127 after reset.
+   * - credits of the ``eq_`` queue (``u_bin_in``), and of the ``err_`` and
+       ``sym_`` queues (``u_td_ctrl``)
+     - 5 and 4 bits
+     - A credit is taken at acceptance and returned at the pop, and the
+       ready falls when the next count would be 0. Each count stays between
+       0 and the queue depth (16, 8 and 8): bench run ``test=random``.
+   * - ``write_pointer``, ``read_select`` and ``count`` (``u_eq_fifo``,
+       ``u_err_fifo``, ``u_sym_fifo``)
+     - 4 or 3 bits, one-hot
+     - The pointer wraps at the entry count (15 or 7) by compare. The
+       credits keep at most the depth in flight and the output register
+       holds one, so ``count`` never exceeds the entries: bench run
+       ``test=random``.
+   * - ``DROPPED_BLOCKS`` and the other counters (``u_packet``)
+     - 16 bits
+     - Saturating, and not compared. No test reaches the limit.
+   * - ``theta``, ``freq`` and the sample hold registers (``u_cr_x``,
+       ``u_cr_y``)
+     - 24 bits
+     - ``theta`` is a phase, so its wrap is the arithmetic. ``freq``
+       saturates: case ``saturation``. A held sample must last three cycles,
+       which the sample spacing of ``td_ready`` gives: bench run
+       ``test=bursts``.
+
+No second fault of this class was found. The step, response and output
+pipelines, the gain delay and the reset tree are shift registers of fixed
+length and hold no count.
