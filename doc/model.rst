@@ -243,7 +243,7 @@ convergence block and the SER.
      - 0
      - 0
      - 0
-   * - 13, 2, 10 (reset)
+   * - 13, 2, 10 (former reset)
      - 3, 29, 3.1e-4
      - 0
      - 0
@@ -326,8 +326,8 @@ No run dropped an error block or lost a step, and every run without a held
 start completed all 997 of its updates. The rows in which no run locked end
 with a mean SER of 0.27 to 0.99.
 
-Two candidate settings and the reset setting were run again at eight
-further seeds with
+Two candidate settings and the former reset setting were run again at
+eight further seeds with
 ``python3 model/closed_loop.py --study --settings 16,0,7 15,0,7 13,2,10
 --seed 4 5 6 7 8 9 10 11`` (141 s). The frequency word is its mean over
 the last 300 blocks, averaged over the locked runs, with its standard
@@ -425,8 +425,8 @@ offset by up to 59 at seeds 1 to 3.
      - 1.33 %
      - 1674, -1006 (131, 136)
 
-The reset setting locked in none of the 32 runs of the four channels with a
-moving carrier at these seeds.
+The former reset setting locked in none of the 32 runs of the four channels
+with a moving carrier at these seeds.
 
 Step size
 ~~~~~~~~~
@@ -454,30 +454,30 @@ symbols that caused them. At ``mu`` 13 no run with a moving carrier locked.
 With adaptation held frozen for the first 100 blocks, the same ``mu`` locks
 in the ``rotating`` channel, so the fault lies in the joint acquisition
 rather than in tracking. A held start is still no substitute for a finer
-step, since it keeps the EVM of ``mu`` 13 and fails in ``offset`` with the
-reset gains.
+step, since it keeps the EVM of ``mu`` 13 and fails in ``offset`` with
+``kp`` 2 and ``ki`` 10.
 
 For a symbol at level ``d`` turned by a small angle ``a``, the phase detector
 gives about ``|d|^2 a / 512``, which is 3.5e5 ``a`` on average over the
 constellation. At ``kp`` 2 the proportional path removes 3.3 % of a phase
-error with each sample, and at ``kp`` 0 it removes 13 %. The reset gains are
-too slow to pull in the ``offset`` channel at any ``mu``. With ``kp`` 0 every
-setting from ``mu`` 15 up locks in all five channels at seeds 1 to 3, and
-``ki`` 6 to 8 makes little difference. A larger ``ki`` shift lowers the
-block-to-block deviation of the frequency word.
+error with each sample, and at ``kp`` 0 it removes 13 %. The former reset
+gains (``kp`` 2, ``ki`` 10) are too slow to pull in the ``offset`` channel at
+any ``mu``. With ``kp`` 0 every setting from ``mu`` 15 up locks in all five
+channels at seeds 1 to 3, and ``ki`` 6 to 8 makes little difference. A larger
+``ki`` shift lowers the block-to-block deviation of the frequency word.
 
 Recommended reset values
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The reset setting (``mu`` 13, ``kp`` 2, ``ki`` 10) fails to lock with any
-moving carrier, so it is not fit as a default. ``mu`` 16, ``kp`` 0 and
+The former reset setting (``mu`` 13, ``kp`` 2, ``ki`` 10) fails to lock with
+any moving carrier, so it is not fit as a default. ``mu`` 16, ``kp`` 0 and
 ``ki`` 7 (``CONTROL`` = 0x0000_1000, ``CR_GAIN`` = 0x0000_0700) are
-recommended. This setting locked in all 55 runs of the five channels and
-converged by block 160 to 226 (14 us to 19 us). At steady carrier it shares
-the lowest SER of the settings that lock everywhere with ``ki`` 6 and 8, and
-``ki`` 7 lies in the middle of that range. ``mu`` 15 converges sooner (by
-block 86 to 195) but missed lock in 2 of 8 runs of ``offset`` and of
-``phases``.
+recommended, and are the reset values of the interface document. This setting
+locked in all 55 runs of the five channels and converged by block 160 to 226
+(14 us to 19 us). At steady carrier it shares the lowest SER of the settings
+that lock everywhere with ``ki`` 6 and 8, and ``ki`` 7 lies in the middle of
+that range. ``mu`` 15 converges sooner (by block 86 to 195) but missed lock in
+2 of 8 runs of ``offset`` and of ``phases``.
 
 Note that ``kp`` 0 is the end of the field's range, so the loop cannot be
 made faster by a register write. At ``kp`` 0 one full-scale sample beyond
