@@ -198,15 +198,23 @@ FEED_VARIANTS := double ends
 feed_double := --pitch $(shell awk 'BEGIN { print 2 * $(PDN_FEED_PITCH) }')
 feed_ends := --ends
 
+# the runs' exit codes are lost in the background, so a run that ends without
+# its report fails with the end of its own log
 feed-sensitivity: $(FLOW_BUILD)/pdn/pdn.odb $(FINAL_BASE).def
 	@mkdir -p $(FEED_DIR)
 	$(foreach variant,$(FEED_VARIANTS), \
+	    rm -f $(FEED_DIR)/signoff_$(variant)/report.json $(FEED_DIR)/signoff_$(variant).log && \
 	    { echo '[power]'; $(feed_sources) $(feed_$(variant)) --lines $(FEED_DIR)/lines_$(variant).tsv; } \
 	        > $(FEED_DIR)/feed_$(variant).toml && \
 	    sed 's|"$(FEED_SOURCES)"|"$(FEED_DIR)/feed_$(variant).toml"|' signoff/$(DESIGN_NAME).toml \
 	        > $(FEED_DIR)/$(DESIGN_NAME)_$(variant).toml && \
 	    { signoff run $(FEED_DIR)/$(DESIGN_NAME)_$(variant).toml --only power,ir --out $(FEED_DIR)/signoff_$(variant) \
 	        > $(FEED_DIR)/signoff_$(variant).log 2>&1 & } ;) wait
+	@missing=0; for variant in $(FEED_VARIANTS); do \
+	    test -f $(FEED_DIR)/signoff_$$variant/report.json && continue; \
+	    missing=1; echo "feed-sensitivity: the $$variant run wrote no report, last lines of its log:"; \
+	    tail -n 40 $(FEED_DIR)/signoff_$$variant.log 2>/dev/null || echo "(no log)"; \
+	done; exit $$missing
 	python3 -c 'import json, sys; [print(path.split("/")[-2], item["name"], item["text"]) \
 	    for path in sys.argv[1:] for item in json.load(open(path))["checks"]["ir"]["items"]]' \
 	    $(foreach variant,$(FEED_VARIANTS),$(FEED_DIR)/signoff_$(variant)/report.json)
