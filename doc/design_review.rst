@@ -129,9 +129,9 @@ it.
        costs 2 to 3% by itself, against a limit of 3%.
      - medium
      - The grid is derived with a share of the 3% for each segment: M9 strap
-       pairs at 10 um or less, at least two pairs over each SRAM, a via stack
-       at every crossing. The integration notes give the feed points, which
-       are the sign-off's power sources.
+       pairs at 10 um or less, at least two straps of each net crossing each
+       SRAM by 0.5 um or more, a via stack at every crossing. The integration
+       notes give the feed points, which are the sign-off's power sources.
      - sign-off ``ir`` per rail with the feed points of the integration notes
        (Pad-layer lines every 22.95 um a net): 2.25% at the error-buffer
        SRAMs, which have one full strap of each net over their pins, and the
