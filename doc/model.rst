@@ -75,8 +75,8 @@ overwritten, which checks the claims of the Tap update rules on every run.
 The assertion cannot catch a word 0 that arrives later than the interface
 document allows (section Error blocks). The model reads its age modulo 16, as
 the block does, and takes the newer block in that history storage for its
-own. The vectors send every word 0 at an age of 0 to 15, so the age read is
-the true one.
+own. No word 0 in the vectors comes more than 15 blocks after its input
+block.
 
 Open points
 -----------
