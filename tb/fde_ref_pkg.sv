@@ -59,6 +59,8 @@ package fde_ref_pkg;
 
   class fde_error_block;
     int tag;
+    int age;
+    longint admitted;
     bit dropped;
     cplx_t ex[128];
     cplx_t ey[128];
@@ -246,7 +248,7 @@ package fde_ref_pkg;
     function bit would_start(longint cycle);
       if (running || freeze || waiting_block == null) return 0;
       if (!start_allowed(cycle) || !waiting_block.held(0, cycle)) return 0;
-      if (((slot_block - waiting_block.tag) & 15) >= 4) return 0;
+      if (waiting_block.age + (slot_index == 0 ? 1 : 0) >= 4) return 0;
       return slot_index <= LAG_LIMIT;
     endfunction
 
@@ -420,6 +422,8 @@ package fde_ref_pkg;
           receiving_block = null;
         end else begin
           if (waiting_block != null) drop(waiting_block, "replaced");
+          candidate.age = age;
+          candidate.admitted = cycle;
           waiting_block = candidate;
           receiving_block = candidate;
           note($sformatf("admit_age%0d", age));
@@ -494,18 +498,18 @@ package fde_ref_pkg;
 
     function void step_or_start(longint cycle, int block, int index);
       int lag;
-      int age;
+      if (waiting_block != null && waiting_block.age >= 4) begin
+        if (!waiting_block.held(0, cycle)) note("drop_stale_unheld");
+        drop(waiting_block, "stale");
+        waiting_block = null;
+      end
       if (running) begin
         lag = 128 * ((block - start_block) & 15) + index - next_bin;
         if (lag > LAG_LIMIT) stop_update("lag");
         else if (running_block.held(next_bin, cycle)) issue_step(cycle, block);
         else note("step_waits");
       end else if (waiting_block != null && start_allowed(cycle) && waiting_block.held(0, cycle)) begin
-        age = (block - waiting_block.tag) & 15;
-        if (age >= 4) begin
-          drop(waiting_block, "stale");
-          waiting_block = null;
-        end else if (index <= LAG_LIMIT) begin
+        if (index <= LAG_LIMIT) begin
           if (overtaken_now) note("start_at_overtake");
           if (cycle < last_step + DRAIN_CYCLES) note(last_update_complete ? "start_back_to_back" : "start_after_stop");
           if (!last_update_complete && cycle == last_step + RESTART_CYCLES) note("start_at_restart_limit");
@@ -518,7 +522,7 @@ package fde_ref_pkg;
           update_c = rot_c[running_block.tag];
           update_s = rot_s[running_block.tag];
           note("update_started");
-          note($sformatf("start_age%0d", age));
+          note($sformatf("start_age%0d", running_block.age));
           if (index == 0) note("start_slot0");
           issue_step(cycle, block);
         end else begin
@@ -550,6 +554,10 @@ package fde_ref_pkg;
           history_tag[block & 3] = block;
         end
         resume_window = 0;
+
+        // a waiting block ages with each slot 0, except one admitted in this cycle, whose age at
+        // admission already counts this block
+        if (waiting_block != null && waiting_block.admitted < cycle) waiting_block.age++;
       end
 
       x = cfg ? cplx(0, 0) : lo_cplx(data[31:0]);
