@@ -390,11 +390,103 @@ def late_errors():
     return bins, samples, error_words
 
 
+def at(block, slot):
+    return block * SLOTS + slot
+
+
+def counter_reads(cycle):
+    return [(cycle, register_read(fm.REG_DROPPED)),
+            (cycle + 1, register_read(fm.REG_NOT_REACHED)),
+            (cycle + 2, register_write(fm.REG_DROPPED, 0)),
+            (cycle + 3, register_write(fm.REG_NOT_REACHED, 0))]
+
+
+def tap_reads(cycle, number):
+    index = (37 * number + 5) % SLOTS
+    return [(cycle + 2 * lane + half, tap_read(lane, index, half))
+            for lane in range(2) for half in range(2)]
+
+
+def stale_wait(age):
+    """Error blocks admitted at one age whose stream stops after word 0."""
+    generator = np.random.default_rng(500 + age)
+    error_words, commands, plan = [], [], []
+
+    # Words from stop_after + 1 on come from resume_cycle. The counters are read before
+    # the next block can be dropped, and the taps after any update of this one would end.
+    def block(first_cycle, resume_cycle=None, stop_after=0, reads=True):
+        tag = first_cycle // SLOTS - age
+        gap = None
+        if resume_cycle is not None:
+            gap = (stop_after + 1, resume_cycle - first_cycle - stop_after - 1)
+        words = error_stream(generator, first_cycle, tag % fm.TAGS, 300, gap=gap)
+        error_words.extend(words)
+        plan.append((tag, resume_cycle, stop_after, reads))
+        if reads:
+            settled = words[-1].cycle + 9 if resume_cycle is None else resume_cycle + 16
+            commands.extend(counter_reads(settled))
+            commands.extend(tap_reads(words[-1].cycle + 24, len(plan)))
+        return words[-1].cycle + 1
+
+    # the first admission after reset resumes at age 4, after a short stall
+    cursor = block(at(age, 40), at(4, 40))
+    if age == 2:
+        cursor = block(at(6, 10), at(7, 60), stop_after=40)
+    if age == 3:
+        block(at(6, 110), reads=False)
+        block(at(7, 110), reads=False)
+        cursor = block(at(8, 110))
+
+    # resume ages 0 to 3 need a true age of 16 to 19
+    for resume_age in range(4):
+        tag = cursor // SLOTS - age
+        cursor = block(cursor, at(tag + 16 + resume_age, 0))
+
+    last = max(cycle for cycle, _ in commands)
+    cycles = range(at(last // SLOTS + 1, 0))
+    bins = with_commands(bin_stream(generator, cycles, 6000), commands)
+    samples = qam_samples(generator, range(3, cycles[-1], 8), (1e-3, -2e-3), 120)
+    check_quiet_reads(bins, samples, error_words)
+
+    model = fm.run(bins, samples, error_words)
+    assert [details["age"] for _, details in events(model, "admit")] == [age] * len(plan)
+    stalled = [(serial, tag, resume) for serial, (tag, resume, stop_after, _) in enumerate(plan)
+               if resume is not None and stop_after == 0]
+    true_ages = sorted(resume // SLOTS - tag for _, tag, resume in stalled)
+    assert true_ages == [4, 16, 17, 18, 19]
+
+    # every stalled block is dropped stale at slot 0 of block n + 4, the others start
+    drops = [(cycle, details["serial"], details["reason"], details["age"])
+             for cycle, details in events(model, "drop")]
+    assert drops == [(at(tag + 4, 0), serial, "stale", 4) for serial, tag, _ in stalled]
+    started = [details["serial"] for _, details in events(model, "start")]
+    assert started == [serial for serial, (_, resume, stop_after, _) in enumerate(plan)
+                       if resume is None or stop_after > 0]
+    stops = [(details["reason"], details["next_bin"]) for _, details in events(model, "stop")]
+    assert stops == ([("lag", 40)] if age == 2 else [])
+    if age == 3:
+        starts, ends = events(model, "start"), events(model, "end")
+        assert [details["slot"] for _, details in starts] == [115] * 3 and len(ends) == 3
+        assert [cycle for cycle, _ in starts[1:]] == [cycle + 1 for cycle, _ in ends[:-1]]
+
+    # each pair of counter reads sees its own block alone
+    values = {item.cycle: pair_word(*item.x) for item in model.eq if item.cfg}
+    dropped = [values[cycle] for cycle, word in commands if word == register_read(fm.REG_DROPPED)]
+    lost = [values[cycle] for cycle, word in commands if word == register_read(fm.REG_NOT_REACHED)]
+    read = [(resume, stop_after) for _, resume, stop_after, reads in plan if reads]
+    assert dropped == [int(resume is not None and stop_after == 0) for resume, stop_after in read]
+    assert lost == [SLOTS - stop_after if stop_after else 0 for _, stop_after in read]
+    return bins, samples, error_words
+
+
 CASES = {
     "workload": workload,
     "saturation": saturation,
     "commands": commands,
     "late_errors": late_errors,
+    "stale_wait_1": lambda: stale_wait(1),
+    "stale_wait_2": lambda: stale_wait(2),
+    "stale_wait_3": lambda: stale_wait(3),
 }
 
 
