@@ -198,7 +198,7 @@ module fde_tb;
   sym_expect_t probe_first[32];
 
   // model vectors
-  localparam int VECTOR_ROWS = 4096;
+  localparam int VECTOR_ROWS = 12288;
   bit vector_active = 0;
   logic [71:0] vector_eq[VECTOR_ROWS];
   logic [63:0] vector_err[VECTOR_ROWS];
@@ -233,9 +233,9 @@ module fde_tb;
     return random_range(0, 99) < chance;
   endfunction
 
-  function automatic void fail(string text);
+  function automatic void fail(string text, bit shown = 0);
     failures++;
-    if (failures <= 200) $display("MISMATCH %0d: %s", cycle, text);
+    if (failures <= 200 || shown) $display("MISMATCH %0d: %s", cycle, text);
   endfunction
 
   // command words
@@ -477,7 +477,8 @@ module fde_tb;
       return;
     end
     row = vector_eq[eq_row];
-    if (got !== row) fail($sformatf("eq_ row %0d: design %h, model vector %h", eq_row, got, row));
+    // command responses are shown past the print limit, since they locate a failure within a case
+    if (got !== row) fail($sformatf("eq_ row %0d: design %h, model vector %h", eq_row, got, row), row[65]);
     if (((entry.data ^ row[63:0]) & entry.mask) != 0 || entry.block != row[71:68] || entry.cfg != row[65] || entry.last != row[64] ||
         (entry.range && (int'(row[31:0]) < entry.low || int'(row[31:0]) > entry.high)))
       fail($sformatf("eq_ row %0d: bench model %h, model vector %h", eq_row, entry.data, row));
@@ -1587,6 +1588,8 @@ module fde_tb;
     bin_item_t slot;
     td_item_t sample;
     ebin_item_t word;
+    int failures_before;
+    failures_before = failures;
     foreach (names[n]) if (!readable({folder, "/", names[n], ".hex"})) return;
     $readmemh({folder, "/counts.hex"}, counts);
     $readmemh({folder, "/eq.hex"}, vector_eq);
@@ -1658,18 +1661,20 @@ module fde_tb;
     if (counts[0] % 128 == 0) registers[3][4 + (counts[0] / 128) % 4] = 1'b0;
     for (int address = 0; address < 12; address++)
       if (readback[address][31:0] !== registers[address])
-        fail($sformatf("%s: register %0d reads %h, model vector %h", folder, address, readback[address][31:0], registers[address]));
+        fail($sformatf("%s: register %0d reads %h, model vector %h", folder, address, readback[address][31:0], registers[address]), 1);
     for (int n = 0; n < 256; n++)
       if ({readback[12 + 2 * n + 1][31:0], readback[12 + 2 * n][31:0]} !== taps[n])
         fail($sformatf("%s: tap word %0d of lane %0d reads %h, model vector %h", folder, n % 128, n / 128,
                        {readback[12 + 2 * n + 1][31:0], readback[12 + 2 * n][31:0]}, taps[n]));
-    $display("vectors %s: %0d slots, %0d samples, %0d error words replayed", folder, counts[0], counts[1], counts[2]);
+    $display("vectors %s: %0d slots, %0d samples, %0d error words replayed, %0d mismatches", folder, counts[0], counts[1], counts[2],
+             failures - failures_before);
   endtask
 
   task automatic test_vectors();
-    string cases[4] = '{"workload", "saturation", "commands", "late_errors"};
+    string cases[7] = '{"workload", "saturation", "commands", "late_errors", "stale_wait_1", "stale_wait_2", "stale_wait_3"};
     string folder;
     if (!$value$plusargs("cases=%s", folder)) folder = "tests/cases";
+    cycle_limit = 50000;
     foreach (cases[n]) replay_case({folder, "/", cases[n]});
     finish_run();
   endtask
