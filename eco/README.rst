@@ -1,20 +1,90 @@
-Layout ECO
-==========
+Changes by ECO
+==============
 
-The RTL and the layout of ``fde`` are frozen. Timing repairs on the routed
-database are made by the eco stage of the flow (``flow/eco.tcl``), which runs on
-every build between detailed routing and the final database. A change that is
-asked for after the freeze is made in a copy of the project, so that the
-frozen RTL and scripts stay as they are and ``make`` still rebuilds the frozen
-layout.
+Release 1.0 of ``fde`` was integrated by the modem top as a routed layout.
+Every later change of function is made on that layout by ECO, so that the top
+keeps its placement, clock tree, pins and power grid. The RTL, model,
+testbench and documents of the project always describe the latest release,
+and each change is also kept here as a patch of the RTL, so that the layout
+that a change starts from can be rebuilt.
 
-No functional ECO has been made. This folder holds no patch, and the copy
-gives the frozen layout back unchanged.
+.. list-table::
+   :header-rows: 1
 
-Eco stage
----------
+   * - release
+     - patch
+     - change
+   * - 1.0
+     - none
+     - the layout from placement, final DEF md5 ``5614c6c87ddfaba34c30d653110d76d7``
+       (``release_1_0.md5``)
+   * - 1.1
+     - ``001_stale_wait.patch``
+     - a waiting error block is stale at age 4 counted from its admission,
+       whether or not its word 0 is held (Tap update rules, rule 2)
 
-The stage extracts the routed wires and times mode func at SS for setup and at
+Start layout
+------------
+
+``make eco-start`` copies the tracked files into ``build/fde/eco_base``,
+takes every patch back with ``patch -R`` (the newest first) and runs the flow
+there up to the final database, with placement from the synthesized netlist
+as release 1.0 had it. The final DEF of the copy must match
+``release_1_0.md5``, or the target fails. The copy's final database, DEF and
+netlist, and its synthesized netlist, are then copied to ``build/fde/eco_start``.
+A shallow checkout is enough, since the copy is made from the files and not
+from the history. Because the flow's stages follow the content of their
+inputs, a second run of the target redoes nothing.
+
+The start layout is both the input of the change and the start of the frozen
+check of the sign-off.
+
+Change stage
+------------
+
+The eco_change stage (``flow/eco_patch.py``, then ``flow/eco_change.tcl``)
+runs whenever ``eco/`` holds a patch, and the final database is written from
+its result instead of from the placed flow.
+
+#. ``eco_patch.py`` reads the synthesized netlists of the old and the new RTL
+   and the netlist of the start layout. Registers, macros and ports keep their
+   names through synthesis and layout, while gates and nets do not. Each net
+   of both syntheses is simulated on 16,384 random patterns, drawn from the
+   names of the registers, macros and ports that feed it, and every register,
+   clock gate and macro input whose value differs is a changed endpoint. The
+   bits of one bus share a weight in each block of 1,024 patterns, so that
+   decoded values such as a count at zero are reached.
+#. For each changed endpoint the new cone is copied from the new netlist,
+   down to the first nets whose cone is also in the old synthesis (equal
+   structure, with pins that the cell's function lets swap taken as a set)
+   and whose net is still in the start layout. Those nets are used as they
+   are. An input port is read behind its input buffer.
+#. ``eco_change.tcl`` creates the copied cells and nets, connects each changed
+   endpoint to its new cone and removes the gates that are then left without
+   loads, walking back from the endpoint's old drivers.
+#. Each new cell goes to the nearest stretch of fill that can take it, at the
+   mean position of the cells that it connects to. Only the fill under the
+   cell is removed, and the rest of its gap is filled again. No other cell
+   moves.
+#. Slew, capacitance, setup and hold are repaired with every net and cell of
+   the start marked do-not-touch, except the changed nets and the new cells.
+   A repair buffer is placed like a copied cell.
+#. The wires of every net whose pins changed are destroyed, and global and
+   detailed routing complete them.
+#. Setup at SS, hold at FF and the limits are checked on extracted wires. The
+   stage fails on a violation, a router marker, or a cell of the start that
+   was resized or moved.
+
+``build/fde/eco_change`` holds ``patch.txt`` (the changed endpoints and the
+copied cells), ``edits.tcl``, ``summary.txt`` (figures), the timing reports,
+and ``changed_cells.txt``, the cells of the start that the change removed.
+
+Timing repair stage
+-------------------
+
+The placed flow, and so the build of the start layout, ends with the eco
+stage (``flow/eco.tcl``) between detailed routing and the final database. It
+mends timing on the routed layout. The stage extracts the routed wires and times mode func at SS for setup and at
 FF for hold, then checks the slew, capacitance and fanout limits. A database
 without a violation, and with at least ``ECO_HOLD_MARGIN`` of hold at every
 end, is passed on as a copy of its file, so the final DEF is the routed one
@@ -60,8 +130,11 @@ router marker is left.
    * - ``ECO_EDITS``
      - empty
      - Tcl script of netlist edits, sourced inside the round
+   * - ``ECO_PREFIX``
+     - ``u_update_ctrl.eco1``
+     - name prefix of the cells and nets that the eco_change stage copies
 
-The ``ECO_`` settings stamp the eco stage only, so a change to them does not
+The ``ECO_`` settings stamp the eco and eco_change stages only, so a change to them does not
 rerun the earlier stages.
 
 .. list-table:: Results (``build/fde/eco``)
@@ -85,57 +158,17 @@ the stamps, on the routed database with another SDC.
 ``tests/faults/eco_tight_clock.py`` uses it with a shorter period and more
 hold uncertainty (``runs/eco_stage.rst``).
 
-Changes after the freeze
-------------------------
+Sign-off
+--------
 
-A change is written as a patch against the frozen commit and is applied with
-``patch -p1``. Patches are named ``eco/NNN_what.patch`` and applied in name
-order. To make one, edit a clean clone and run ``git diff > eco/NNN_what.patch``
-there.
+``make frozen`` writes ``signoff/frozen.toml`` from ``changed_cells.txt``.
+It is committed and included by ``signoff/fde.toml``, and ``make signoff``
+fails its own check ``frozen-list`` when the committed table is not the one
+that the build gives. The table keeps the ports, clock tree, pins, pin order,
+outline and placement of the start layout, with the removed cells as the
+exceptions of placement, and the M8, V8 and M9 layers of the power grid.
+Logic is not kept, so the equivalence checks compare the final netlist with
+the synthesized netlist of the current RTL.
 
-``make eco-copy`` builds the copy in ``build/fde/eco_copy``. It takes the
-project's tracked files, applies every patch and copies the frozen routed
-database (``build/fde/droute/droute.odb`` and its DEF) into the copy's build
-folder. It then runs ``make final final-report`` there with that database
-marked as up to date, so the copy runs only the eco stage, the final database,
-the GDS and the timing report. ``make eco-copy-check`` runs the sign-off items
-``frozen`` and ``routing`` in the copy, with ``signoff/fde_eco.toml``. The
-frozen check refuses a final layout that equals its start, so while the copy's
-final DEF is the frozen one the target only says so.
-
-A timing-only change needs only a patch to ``flow/config.mk`` or to the
-constraints. A functional change cannot be computed by any tool, so its patch
-holds three parts:
-
-* the RTL change,
-* an edit script, named by ``ECO_EDITS`` in the copy's ``flow/config.mk``,
-  which copies the fan-in cones of the changed registers from the
-  resynthesized netlist into the database and removes the gates that are
-  left without loads. Registers keep their names, while gates and nets do
-  not,
-* in ``signoff/fde_eco.toml``, ``logic`` taken out of ``keep``, since the
-  equivalence checks then compare the final netlist with the resynthesized
-  one (``make synth`` in the copy).
-
-Sign-off configuration
-----------------------
-
-``signoff/fde_eco.toml`` includes ``signoff/fde.toml``, so it has the same
-limits, modes and files. Its ``[frozen]`` table compares the final layout
-with the frozen routed DEF.
-
-.. list-table::
-   :header-rows: 1
-
-   * - key
-     - value
-   * - ``start``
-     - ``build/fde/droute/droute.def``
-   * - ``keep``
-     - ports, logic, clock tree, pins, pin order, outline
-   * - ``layers``
-     - M8, V8 and M9, the top of the power grid
-
-Placement is not kept, because a resized cell may need the nearest legal site.
-The stage locks every cell that it does not change. The configuration passes
-``signoff validate``.
+The stage's figures for each release are recorded in the run record of the
+change (Stale wait record in ``runs/``).

@@ -91,3 +91,5 @@ export ECO_SLEW_MARGIN  ?= 10
 export ECO_HOLD_MARGIN  ?= 5.5
 export ECO_CAP_MARGIN   ?= 10
 export ECO_EDITS        ?=
+# cells and nets that a functional change adds are named after the unit that it changes
+export ECO_PREFIX       ?= u_update_ctrl.eco1

@@ -14,13 +14,18 @@ export FLOW_DIR FLOW_SDC
 
 FLOW_STAGES   := floorplan pins macros tapcells pdn scan_swap global_place scan_stitch detail_place \
                  cts groute fill droute eco
-TREE_STAGES   := groute fill droute eco final final_report
+TREE_STAGES   := groute fill droute eco eco_change final final_report
 CONFIG_SETTINGS := $(shell sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' $(FLOW_DIR)/config.mk)
 
 # the eco settings stamp the eco stage alone, so that a change of them reruns nothing before it
 FLOW_SETTINGS := $(filter-out ECO_%,$(CONFIG_SETTINGS))
 eco_settings  := $(filter ECO_%,$(CONFIG_SETTINGS))
 eco_files     := $(ECO_EDITS)
+
+# placed results, which a change by ECO takes from the layout that it starts from
+PLACE_BUILD    ?= $(FLOW_BUILD)
+PLACE_DB       ?= $(FLOW_BUILD)/detail_place/detail_place.odb
+PLACE_PDN      ?= $(FLOW_BUILD)/pdn/pdn.odb
 
 # stage inputs
 floorplan_input    := $(SYNTH_NETLIST)
@@ -38,9 +43,14 @@ groute_input       := $(FLOW_BUILD)/cts/cts.odb
 fill_input         := $(FLOW_BUILD)/groute/groute.odb
 droute_input       := $(FLOW_BUILD)/fill/fill.odb
 eco_input          := $(FLOW_BUILD)/droute/droute.odb
-final_input        := $(FLOW_BUILD)/eco/eco.odb
+final_input        := $(if $(ECO_START_DB),$(FLOW_BUILD)/eco_change/eco_change.odb,$(FLOW_BUILD)/eco/eco.odb)
 final_report_input := $(FLOW_BUILD)/final/$(DESIGN_NAME).odb
 final_report_sdc   := $(SHIFT_SDC)
+
+eco_change_input   := $(ECO_START_DB)
+eco_change_files   := $(ECO_OLD_NETLIST) $(SYNTH_NETLIST) $(ECO_START_NETLIST)
+eco_change_scripts := eco_patch.py
+eco_change_settings := $(eco_settings)
 
 floorplan_scripts  := plan_floorplan.py
 pins_scripts       := place_pins.py
@@ -72,7 +82,7 @@ $(FLOW_BUILD)/$(1)/$(1).odb: $(FLOW_BUILD)/$(1)/inputs.md5
 .PHONY: $(1)
 $(1): $(FLOW_BUILD)/$(1)/$(1).odb
 endef
-$(foreach stage,$(FLOW_STAGES) place_report final final_report,$(eval $(call flow_stamp,$(stage))))
+$(foreach stage,$(FLOW_STAGES) place_report eco_change final final_report,$(eval $(call flow_stamp,$(stage))))
 $(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(stage))))
 
 $(FLOW_BUILD)/place_report/timing.rpt: $(FLOW_BUILD)/place_report/inputs.md5
@@ -85,7 +95,7 @@ $(FLOW_BUILD)/place_report/timing.rpt: $(FLOW_BUILD)/place_report/inputs.md5
 
 # the eco stage on a database or sdc of one's own, outside the stamps, for trials
 ECO_TRIAL_DIR   ?= $(FLOW_BUILD)/eco_trial
-ECO_TRIAL_INPUT ?= $(eco_input)
+ECO_TRIAL_INPUT ?= $(PLACE_BUILD)/droute/droute.odb
 ECO_TRIAL_SDC   ?= $(FLOW_SDC)
 
 .PHONY: eco-trial
@@ -94,6 +104,23 @@ eco-trial:
 	$(call flow_env,eco) STAGE_INPUT=$(ECO_TRIAL_INPUT) STAGE_DIR=$(ECO_TRIAL_DIR) FLOW_SDC=$(ECO_TRIAL_SDC) \
 	    $(PNR) $(FLOW_DIR)/eco.tcl > $(ECO_TRIAL_DIR)/eco.log 2>&1 \
 	    || { tail -n 40 $(ECO_TRIAL_DIR)/eco.log ; exit 1 ; }
+
+# functional change by ECO
+# The new synthesis is compared with the one that the start layout was made
+# from, and the cones of the endpoints that changed are copied into the start.
+ECO_LIBERTY = $(foreach vt,$(FLOW_VT),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib*))
+
+$(FLOW_BUILD)/eco_change/inputs.md5: $(eco_change_files)
+$(FLOW_BUILD)/eco_change/eco_change.odb: $(FLOW_BUILD)/eco_change/inputs.md5
+	python3 $(FLOW_DIR)/eco_patch.py --old $(ECO_OLD_NETLIST) --new $(SYNTH_NETLIST) --layout $(ECO_START_NETLIST) \
+	    --lef $(FLOW_LEFS) --liberty $(ECO_LIBERTY) --prefix $(ECO_PREFIX) \
+	    --tcl $(FLOW_BUILD)/eco_change/edits.tcl --report $(FLOW_BUILD)/eco_change/patch.txt
+	$(call flow_env,eco_change) ECO_EDITS=$(FLOW_BUILD)/eco_change/edits.tcl \
+	    $(PNR) $(FLOW_DIR)/eco_change.tcl > $(FLOW_BUILD)/eco_change/eco_change.log 2>&1 \
+	    || { tail -n 40 $(FLOW_BUILD)/eco_change/eco_change.log ; exit 1 ; }
+
+.PHONY: eco-change
+eco-change: $(FLOW_BUILD)/eco_change/eco_change.odb
 
 # final database, netlist and GDS
 FINAL_BASE := $(FLOW_BUILD)/final/$(DESIGN_NAME)
@@ -141,26 +168,26 @@ final-report: $(FLOW_BUILD)/final_report/summary.txt
 route-picture: $(ROUTED_PICTURE)
 
 # the picture is drawn at full size and then halved into a small palette image
-$(PICTURE): $(FLOW_BUILD)/detail_place/detail_place.odb $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/shrink_picture.py
+$(PICTURE): $(PLACE_DB) $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/shrink_picture.py
 	@mkdir -p $(@D)
-	STAGE_INPUT=$(FLOW_BUILD)/detail_place/detail_place.def PICTURE=$(FLOW_BUILD)/detail_place/placed.png \
+	STAGE_INPUT=$(PLACE_BUILD)/detail_place/detail_place.def PICTURE=$(PLACE_BUILD)/detail_place/placed.png \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(FLOW_DIR)/picture.tcl \
-	    > $(FLOW_BUILD)/detail_place/picture.log 2>&1 \
-	    || { tail -n 20 $(FLOW_BUILD)/detail_place/picture.log ; exit 1 ; }
-	python3 $(FLOW_DIR)/shrink_picture.py $(FLOW_BUILD)/detail_place/placed.png $@
+	    > $(PLACE_BUILD)/detail_place/picture.log 2>&1 \
+	    || { tail -n 20 $(PLACE_BUILD)/detail_place/picture.log ; exit 1 ; }
+	python3 $(FLOW_DIR)/shrink_picture.py $(PLACE_BUILD)/detail_place/placed.png $@
 
 .PHONY: place place-picture floorplan-check floorplan-check-selftest
-place: $(FLOW_BUILD)/place_report/timing.rpt
+place: $(if $(ECO_START_DB),$(PLACE_DB),$(FLOW_BUILD)/place_report/timing.rpt)
 place-picture: $(PICTURE)
 
 FLOW_LEFS := $(foreach vt,$(FLOW_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(foreach macro,fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 
-FLOORPLAN_CHECK_ARGS = --chains $(FLOW_BUILD)/scan_stitch/chains.tsv --config $(FLOW_DIR)/config.mk \
+FLOORPLAN_CHECK_ARGS = --chains $(PLACE_BUILD)/scan_stitch/chains.tsv --config $(FLOW_DIR)/config.mk \
     --limits signoff/$(DESIGN_NAME).limits.toml --lef $(FLOW_LEFS)
 
-floorplan-check: $(FLOW_BUILD)/detail_place/detail_place.odb
-	python3 checks/floorplan_check.py --def $(FLOW_BUILD)/detail_place/detail_place.def $(FLOORPLAN_CHECK_ARGS)
+floorplan-check: $(PLACE_DB)
+	python3 checks/floorplan_check.py --def $(PLACE_BUILD)/detail_place/detail_place.def $(FLOORPLAN_CHECK_ARGS)
 
 # the check must reject copies of the placed DEF with a macro flipped, a macro one row off
 # its keep-out and a west pin on the north edge
@@ -168,8 +195,8 @@ FLOORPLAN_FAULTS := $(FLOW_BUILD)/faults/floorplan
 floorplan_expect = python3 checks/expect_failure.py --name floorplan-$(1) --output $(FLOORPLAN_FAULTS)/$(1).txt \
     --expect '^floorplan check: FAIL$$'
 
-floorplan-check-selftest: $(FLOW_BUILD)/detail_place/detail_place.odb
-	python3 tests/faults/floorplan_faults.py $(FLOW_BUILD)/detail_place/detail_place.def $(FLOORPLAN_FAULTS) \
+floorplan-check-selftest: $(PLACE_DB)
+	python3 tests/faults/floorplan_faults.py $(PLACE_BUILD)/detail_place/detail_place.def $(FLOORPLAN_FAULTS) \
 	    --macro u_hist0.u_macro --pin 'bin_x_i[0]'
 	$(call floorplan_expect,flipped) --expect '^fault: u_hist0\.u_macro orientation S: pins on M4 need R0 or MY$$' \
 	    python3 checks/floorplan_check.py --def $(FLOORPLAN_FAULTS)/flipped.def $(FLOORPLAN_CHECK_ARGS)
@@ -182,10 +209,10 @@ include $(FLOW_DIR)/views.mk
 # feed points of the modem's power lines, which sign-off takes as its sources
 FEED_SOURCES := signoff/feed.toml
 FEED_DIR := $(FLOW_BUILD)/feed
-feed_sources = python3 $(FLOW_DIR)/feed_points.py $(FLOW_BUILD)/pdn/pdn.def --width $(PDN_FEED_WIDTH)
+feed_sources = python3 $(FLOW_DIR)/feed_points.py $(PLACE_BUILD)/pdn/pdn.def --width $(PDN_FEED_WIDTH)
 
 .PHONY: feed feed-sensitivity
-feed: $(FLOW_BUILD)/pdn/pdn.odb
+feed: $(PLACE_PDN)
 	@mkdir -p $(FEED_DIR)
 	{ echo '# generated by make feed (flow/feed_points.py) from the power grid: one point where each'; \
 	  echo '# Pad-layer line of the modem crosses an M9 strap of its net'; \
@@ -200,7 +227,7 @@ feed_ends := --ends
 
 # the runs' exit codes are lost in the background, so a run that ends without
 # its report fails with the end of its own log
-feed-sensitivity: $(FLOW_BUILD)/pdn/pdn.odb $(FINAL_BASE).def
+feed-sensitivity: $(PLACE_PDN) $(FINAL_BASE).def
 	@mkdir -p $(FEED_DIR)
 	$(foreach variant,$(FEED_VARIANTS), \
 	    rm -f $(FEED_DIR)/signoff_$(variant)/report.json $(FEED_DIR)/signoff_$(variant).log && \

@@ -26,7 +26,7 @@ VIEWS_SPEFS   := $(VIEWS_DIR)/$(DESIGN_NAME)_ss.spef $(VIEWS_DIR)/$(DESIGN_NAME)
 VIEWS_SDCS    := $(VIEWS_DIR)/$(DESIGN_NAME).sdc $(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc
 VIEWS_CHAINS  := $(VIEWS_DIR)/$(DESIGN_NAME)_chains.tsv
 VIEWS_FILES   := $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS_CHAINS)
-VIEWS_STITCH  ?= $(FLOW_BUILD)/scan_stitch/chains.tsv
+VIEWS_STITCH  ?= $(PLACE_BUILD)/scan_stitch/chains.tsv
 
 # $(1) script, $(2) log, $(3) settings of the session
 define views_session

@@ -1,5 +1,6 @@
-# the power sources are the feed points of the modem's power lines, written by make feed
-include = ["signoff/fde.limits.toml", "signoff/feed.toml"]
+# the power sources are the feed points of the modem's power lines, written by make feed;
+# the frozen items of the change by ECO are written by make frozen
+include = ["signoff/fde.limits.toml", "signoff/feed.toml", "signoff/frozen.toml"]
 design = "design.json"
 
 [files]
