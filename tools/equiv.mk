@@ -11,7 +11,7 @@ define prove_equivalence
 	    > $(EQUIV_DIR)/ref.log 2>&1 || { tail -n 20 $(EQUIV_DIR)/ref.log; exit 1; }
 	python3 tools/equiv_job.py --folder "$$(realpath $(EQUIV_DIR))" --netlist $(EQUIV_NETLIST) \
 	    --top $(TOP) --clock $(CLOCK_PORT) --lib $(EQUIV_LIBS) --hints $(EQUIV_HINTS) \
-	    --threads $(THREADS) --wall $(EQUIV_WALL) \
+	    --threads $(THREADS) --wall $(EQUIV_WALL) $(if $(EQUIV_GOLDEN),--golden $(EQUIV_GOLDEN)) \
 	    $(if $(EQUIV_DROP_OUTPUTS),--drop-output $(EQUIV_DROP_OUTPUTS)) \
 	    $(if $(EQUIV_CONSTANTS),--constant $(EQUIV_CONSTANTS))
 	cd "$$(realpath $(EQUIV_DIR))" && { \

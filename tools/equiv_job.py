@@ -42,6 +42,7 @@ def main():
     parser.add_argument("--clock", required=True)
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--hints", default="")
+    parser.add_argument("--golden", default="", help="a netlist to prove against, in place of the RTL")
     parser.add_argument("--drop-output", nargs="*", default=[])
     parser.add_argument("--constant", nargs="*", default=[], help="NAME=VALUE")
     parser.add_argument("--threads", type=int, default=4)
@@ -58,9 +59,18 @@ def main():
         text = drop_outputs(text, args.top, args.drop_output)
     (folder / "in" / "netlist.v").write_text(text)
 
+    # a netlist as the golden keeps the macros' boxes of the RTL reference
+    golden = "in/ref.v"
+    if args.golden:
+        text = Path(args.golden).read_text()
+        if args.drop_output:
+            text = drop_outputs(text, args.top, args.drop_output)
+        (folder / "in" / "golden.v").write_text(text)
+        golden = "in/golden.v"
+
     job = [
         "input_paths:",
-        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        f"  - ['{golden}', 'in/ref.v.boxes']",
         "  - ['in/netlist.v', 'in/ref.v.boxes']",
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
@@ -75,7 +85,7 @@ def main():
     if args.constant:
         pairs = [constant.split("=", 1) for constant in args.constant]
         job.append("constants: {" + ", ".join(f"{name}: {value}" for name, value in pairs) + "}")
-    if args.hints:
+    if args.hints and not args.golden:
         job.append(f"hints: ['{Path(args.hints).resolve()}']")
     job += [
         f"threads: {args.threads}",
