@@ -197,12 +197,16 @@ EQUIV_DROP_OUTPUTS = $(if $(filter yes,$(EQUIV_SCAN)),scan_out)
 EQUIV_CONSTANTS = $(if $(filter yes,$(EQUIV_SCAN)),scan_en=0)
 EQUIV_DIR = $(BUILD_DIR)/equiv/$(notdir $(patsubst %/,%,$(dir $(EQUIV_NETLIST))))
 EQUIV_LIBS := $(LIBS_LVT_SS) $(LIBS_SLVT_SS) $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib $(MACRO_LIBS)
-# a layout made by ECO keeps most of the gates of the start's synthesis, whose stages guide the proof
-EQUIV_HINTS = $(if $(and $(ECO_PATCHES),$(filter-out $(SYNTH_NETLIST),$(EQUIV_NETLIST))),$(ECO_BASE_BUILD)/synth/equiv,$(SYNTH_DIR)/equiv)
+EQUIV_HINTS := $(SYNTH_DIR)/equiv
+
+# A layout made by ECO keeps the gates of the start's synthesis, so no stage of the
+# current synthesis guides a proof of it against the RTL. It is proved against the
+# synthesized netlist instead, which make equiv proves against the RTL.
+EQUIV_GOLDEN = $(if $(and $(ECO_PATCHES),$(filter-out $(SYNTH_NETLIST),$(EQUIV_NETLIST))),$(SYNTH_NETLIST))
 
 .PHONY: equiv check-reset-x
 
-equiv: $(EQUIV_NETLIST)
+equiv: $(EQUIV_NETLIST) $(EQUIV_GOLDEN)
 	$(prove_equivalence)
 
 # four-state reset check
