@@ -194,8 +194,10 @@ it.
        admission, reaches 4, whether or not its word 0 is held, and its later
        words write nothing. The sequencer drops it with ``stale = slot_valid
        & wait_valid & wait_old & ~admit & ~freeze_now``.
-     - bench run ``test=vectors`` with the model-vector case ``stale_wait``,
-       which must fail on the RTL of release 1.0 and pass on release 1.1
+     - bench run ``test=vectors`` with the model-vector cases
+       ``stale_wait_1`` to ``stale_wait_3``, which fail on the RTL of
+       release 1.0 in the twelve stalls that resume at ages 0 to 3 and pass
+       on release 1.1 (Stale wait record)
    * - T2
      - Dropping the word-0 condition alone drops good blocks. ``wait_old``
        was registered from the previous ``wait_block`` in the cycle after an
@@ -206,8 +208,9 @@ it.
      - The age is the waiting block's own from its admission: in the cycle
        of an admission, ``wait_old`` is registered from the admitted block's
        tag.
-     - case ``stale_wait``: blocks back to back at age 3, and the first
-       admission after reset
+     - cases ``stale_wait_1`` to ``stale_wait_3``: the first admission after
+       reset in each, and three blocks back to back at age 3 in
+       ``stale_wait_3``
    * - T3
      - A block admitted at age a starts wrongly only after 16 - a to 19 - a
        blocks (an age read as 0 also starts), so a case that resumes outside
@@ -220,8 +223,8 @@ it.
        admission ages 1 to 3. The model and the bench's reference take the
        new rule first, and the RTL of release 1.0 is then run against the new
        vectors.
-     - the run of case ``stale_wait`` on release 1.0, which must fail, and on
-       release 1.1, which must pass, both recorded
+     - the runs of the ``stale_wait`` cases on release 1.0 (failed) and on
+       release 1.1 (passed), recorded in the Stale wait record
    * - T4
      - A build of release 1.1 from scratch would place and route anew, which
        is not an ECO, and once ``rtl/`` holds 1.1, release 1.0 could no
@@ -251,11 +254,13 @@ it.
        leaves placement out. A functional ECO would then keep neither the
        placement nor the fill of release 1.0.
      - medium
-     - The eco stage starts from the released final database with its fill,
-       removes fill only where new cells go, and repairs only the changed
-       nets. The frozen check keeps placement, with an ``except`` list built
-       from the stage's own list of changed cells.
-     - the frozen figures of the stale-wait ECO run record
+     - A stage of its own (eco_change) starts from the released final
+       database with its fill, removes fill only where new cells go, and
+       repairs only the changed nets. The frozen check keeps placement, with
+       an ``except`` list built from the stage's own list of removed cells.
+     - sign-off check ``frozen`` on release 1.1: placement, clock tree, pins,
+       outline and M8 to M9 unchanged, 14 removed gates excepted (Stale wait
+       record)
 
 Tags, ages and counts
 ---------------------

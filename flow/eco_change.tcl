@@ -30,6 +30,23 @@ foreach net [$block getNets] {
     dict set start_nets [$net getName] [net_pins $net]
 }
 
+# endpoints of the change, timed on the extracted start
+set endpoints {}
+foreach line [split [read [open $::env(ECO_EDITS)]] \n] {
+    if {[lindex $line 0] ne "eco_rewire"} continue
+    lappend endpoints [string map {[ \\[ ] \\]} [lindex $line 1]]/[lindex $line 2]
+}
+proc report_endpoints {tag} {
+    global endpoints stage_dir
+    set pins [get_pins $endpoints]
+    report_checks -path_delay max -scenes ss -to $pins -group_path_count [llength $endpoints] \
+        -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 > $stage_dir/endpoints_setup_${tag}.rpt
+    report_checks -path_delay min -scenes ff -to $pins -group_path_count [llength $endpoints] \
+        -endpoint_path_count 1 -fields {fanout capacitance slew} -digits 1 > $stage_dir/endpoints_hold_${tag}.rpt
+}
+extract_parasitics -ext_model_file $rules -for_timing
+report_endpoints before
+
 global_route -start_incremental
 
 # netlist edits
@@ -343,6 +360,7 @@ foreach name [lsort -unique $fill_removed] { puts $changes $name }
 close $changes
 
 extract_parasitics -ext_model_file $rules -for_timing
+report_endpoints after
 report_checks -path_delay max -scenes ss -group_path_count 20 -fields {fanout capacitance slew} -digits 1 \
     > $stage_dir/setup_ss.rpt
 report_checks -path_delay min -scenes ff -group_path_count 20 -fields {fanout capacitance slew} -digits 1 \
