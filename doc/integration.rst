@@ -37,6 +37,36 @@ document's Error blocks section gives the cycles exactly.
 The demapper takes the ``sym_`` stream and must never make ``sym_ready`` wait
 on this block.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the update sequencer only: a waiting error block is now
+dropped at age 4 counted from its admission, whether or not its word 0 is
+held (interface document, Error blocks). The top's RTL simulation sees the
+change through the RTL of this release. The layout is that of release 1.0,
+changed by ECO, so the top keeps its placement of the block, its pin
+connections, its power feed and its clock balance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - against release 1.0
+   * - ``fde.lef``
+     - the same file
+   * - ``fde_chains.tsv``
+     - the same file, no chain changed
+   * - ``fde.gds``, ``fde.v``, SPEF
+     - 39 cells added and 14 removed in ``u_update_ctrl``, with fill under
+       the new cells and 118 nets routed again; outline, pins, clock tree,
+       placement of every other cell and the M8 and M9 grid unchanged
+   * - ``fde_ss.lib``, ``fde_ff.lib``
+     - the same pins and arcs; area 15,191.4 against 15,189.1 um2, and no
+       table value more than 0.4 ps (SS) or 0.2 ps (FF) apart
+   * - ``fde.sdc``, ``fde_shift.sdc``
+     - the same values; the register named as the reference of the mean
+       clock arrival is another one with that arrival
+
 Configuration
 -------------
 

@@ -106,3 +106,128 @@ their differences are noise.
      -
      - 1.61
      - 2.34
+
+Change by ECO on the release 1.0 layout
+---------------------------------------
+
+The release 1.1 layout is not placed anew. ``make eco-start`` rebuilt the
+release 1.0 layout in a copy of the tracked files with
+``eco/001_stale_wait.patch`` taken back, and its final DEF matched the
+release (``fde.def: OK`` against md5 5614c6c87ddfaba34c30d653110d76d7). The
+eco_change stage then compared the synthesis of the 1.1 RTL with that of
+1.0 and found five changed endpoints, all in ``u_update_ctrl``::
+
+    changed_endpoints 5
+    cells_copied 39
+    nets_created 43
+    endpoint u_update_ctrl.dropped_inc[0]$_DFF_P_/D
+    endpoint u_update_ctrl.dropped_inc[1]$_SDFF_PP0_/D
+    endpoint u_update_ctrl.receive_live$_DFFE_PP_/D
+    endpoint u_update_ctrl.wait_old$_DFF_P_/D
+    endpoint u_update_ctrl.wait_valid$_DFFE_PP_/D
+
+The first attempts found the wrong set or a wrong netlist, and each was
+caught before sign-off:
+
+- Cones compared by structure alone flagged 7,095 endpoints, because the new
+  synthesis rebuilt unrelated logic (an AND2 of an inverted input in place of
+  a NOR2, swapped pins). Cones are now compared by simulation.
+- With 4,096 uniform random patterns, ``wait_old`` was not flagged: its new
+  cone differs only when word 0 of an error block is admitted, which needs
+  seven index bits at zero and four more conditions, and no pattern reached
+  it. Patterns in which the bits of a bus share a weight (16,384 of them)
+  reach it.
+- Sign-off's ``equiv`` then failed on ``u_update_ctrl.dropped_inc[0]``. The
+  patch had used the layout net ``u_update_ctrl._0488_`` by its name, but
+  the repair of release 1.0 had split that net's fanout with an inverter
+  pair and given the name to the far side, whose function is the inverse.
+  A layout net is now used only while it simulates to the values of the old
+  net, and the patch copies one more gate.
+
+The result on the release 1.0 layout, from the stage's summary and
+sign-off's ``frozen`` check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells copied from the new synthesis (``cells_added``)
+     - 39
+   * - gates left without loads and removed (``cells_removed``)
+     - 14
+   * - ``cells_resized``, ``cells_moved``
+     - 0, 0
+   * - fill cells removed under the new cells
+     - 42 (111 cells added with the fill that closes their gaps)
+   * - farthest new cell from the mean of its neighbours
+     - 1.5 um
+   * - nets routed again (stage, sign-off ``nets_rerouted``)
+     - 103, 118 (the router also rerouted neighbours)
+   * - repair buffers and resizes
+     - none were needed
+   * - router markers
+     - 0
+   * - run time of the stage
+     - 19 to 28 s, and about 40 s for the netlist comparison before it
+   * - placed cells
+     - 82,770 before, 82,795 after
+
+Sign-off's ``frozen`` check passed all ten items: ports, clock tree, pins,
+pin order, outline, placement (with the 14 removed gates excepted) and the
+M8, V8 and M9 layers are those of the release 1.0 final DEF.
+
+Timing of the changed endpoints, on extracted wires in the stage
+(``endpoints_*_before.rpt`` on the start, ``endpoints_*_after.rpt`` on the
+result), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - setup SS before
+     - setup SS after
+     - hold FF before
+     - hold FF after
+   * - ``wait_old``
+     - +256.4
+     - +99.0
+     - +33.2
+     - +55.9
+   * - ``wait_valid``
+     - +132.1
+     - +91.4
+     - +35.4
+     - +40.0
+   * - ``receive_live``
+     - +231.4
+     - +137.5
+     - +29.5
+     - +36.7
+   * - ``dropped_inc[0]``
+     - +162.2
+     - +110.1
+     - +52.4
+     - +41.5
+   * - ``dropped_inc[1]``
+     - +131.0
+     - +119.8
+     - +22.1
+     - +29.6
+
+The new admission compare on ``wait_old`` costs it 157 ps of its margin and
+it keeps 99 ps. The worst paths of the block did not move. In sign-off,
+setup at SS is still +25.1 ps (``u_filter_y.tap_c1[2]`` to
+``u_filter_y.sum_q[16]``) and hold at FF +6.1 ps (``td_y_q[14]`` to
+``u_td_ctrl.sample[62]``), as on release 1.0.
+
+Equivalence of the result was checked three ways. Sign-off's ``equiv``
+(final netlist against the 1.1 synthesis) and ``rtl`` (against the RTL)
+passed. The equivalence checker, run against the RTL with the synthesis
+stages of either release as guides, or both, ended undecided after 600 to
+900 s ("no relation between the registers was found"), while the same
+check of the release 1.0 layout against its own RTL is proved in 1.5
+minutes. Against the 1.1 synthesized netlist as the golden, it proved the
+result equivalent in 3 minutes, and the synthesized netlist is proved
+against the RTL, so ``make equiv`` takes that route for a layout made by
+ECO.

@@ -125,3 +125,30 @@ estimates.
      - 0
      - 0
      - 12,254 cells, 3,036 macros
+   * - `stale wait, release 1.0 against the new cases <eco_stale_wait.rst>`_
+     - 1940722, with the release 1.1 change in the working tree for the second run
+     - bench and coverage, RTL
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `stale wait, change by ECO <eco_stale_wait.rst>`_
+     - ae439fb (final DEF of that commit; the endpoint reports of 06f94a5 changed the routed DEF, not its figures)
+     - ECO on the release 1.0 final database, GDS, whole sign-off, own checks
+     - +25.1
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 12,256 cells, 3,036 macros
+   * - `release 1.1 <release_1_1.rst>`_
+     - RELEASE11, new checkout
+     - GDS by ECO, whole sign-off, release bars, own checks, CI
+     - +25.1
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 12,256 cells, 3,036 macros

@@ -6,10 +6,11 @@ dual-polarized E-band carrier: a 2x2 matrix of complex taps per bin, adapted by
 block LMS, with cross-polar cancellation that follows the phase difference of
 the two polarizations' carrier loops, and 1024-QAM decision-directed carrier
 recovery of each polarization. It is one flat ASAP7 macro, `fde`, clocked at
-1.5 GHz, with ten SRAMs. The design is **signed off**: the whole sign-off
-run (`signoff run signoff/fde.toml`) ended `SIGNOFF PASS` on the routed layout
-of commit a24d89e, inside the frozen outline and under the die-area goal, and
-the project's own checks passed on the same netlist. The RTL is frozen.
+1.5 GHz, with ten SRAMs. The design is **signed off** at release 1.1: from a
+new checkout, `make signoff` built the release 1.1 layout by ECO on the
+release 1.0 layout and the whole sign-off ended `SIGNOFF PASS` at commit
+RELEASE11, with the frozen check judged, inside the frozen outline and under
+the die-area goal, and the project's own checks passed on the same netlist.
 Figures that rest on the typical-only SRAM views (timing of paths through the
 SRAMs, power and static drop) are estimates.
 
@@ -18,9 +19,11 @@ SRAMs, power and static drop) are estimates.
 Targets and results
 -------------------
 
-All figures come from the whole sign-off run and the project's own checks on
-commit a24d89e ([runs/closure_signoff.rst](runs/closure_signoff.rst),
-[runs/signoff.csv](runs/signoff.csv)).
+All figures come from the whole sign-off run and the project's own checks of
+release 1.1, commit RELEASE11 ([runs/release_1_1.rst](runs/release_1_1.rst),
+[runs/eco_stale_wait.rst](runs/eco_stale_wait.rst)). They equal those of release 1.0 (a24d89e,
+[runs/closure_signoff.rst](runs/closure_signoff.rst)) to the digits given,
+except the cell counts.
 
 | target | limit | measured | checked by |
 |---|---|---|---|
@@ -37,13 +40,15 @@ commit a24d89e ([runs/closure_signoff.rst](runs/closure_signoff.rst),
 | static drop | 3% per rail, 4 mW an SRAM | 2.25% (VSS) and 1.52% (VDD) at the modem's feed lines, estimates; the top may spend 0.6% | sign-off ir |
 | SLVT share | at most 32% of cells | 19.8% | `checks/vt_share.py` |
 | lane register fanout | at most 24 | 21 | `checks/fanout.py` |
-| cells | about 82,000 placed | 82,770 placed, 78,283 synthesized | sign-off placement, size |
+| cells | about 82,000 placed | 82,795 placed (82,770 at release 1.0, 39 added and 14 removed by the ECO), 78,267 synthesized | sign-off placement, size |
 | scan | full scan, 16 chains | 16 chains of 925 or 926 flops, shifted through | `make check-scan` |
 | power on the workload | none | 145.4 mW (estimate) | sign-off power |
 | DRC, LVS, routing | clean | 0 markers beyond the stock rules, LVS and routing clean | sign-off drc, lvs, routing |
 
 Closed: every target above, at sign-off. The control mutants are caught 19 of
-20 and all mutants 30 of 30, with coverage at 99.8%.
+20 and all mutants 30 of 30, with coverage at 99.8%. The ECO of release 1.1
+kept the ports, clock tree, pins, pin order, outline, placement and the M8 to
+M9 grid of release 1.0, as sign-off's frozen check judged.
 
 Open and weak points, none of which fails a limit:
 
@@ -60,23 +65,25 @@ Open and weak points, none of which fails a limit:
   ([runs/clock_spread_and_hold.rst](runs/clock_spread_and_hold.rst)).
 - Flat timing across a hierarchy does not apply, since the block is one level.
 
-Release 1.0
------------
+Releases
+--------
 
-Release 1.0 is commit a441dce. From a new checkout with an empty build
-folder, `make signoff` ended `SIGNOFF PASS fde: 29 passed` and passed the 13
-own checks and selftests, `signoff run signoff/fde.toml --release` ended
-`SIGNOFF PASS`, and `.ci/run` passed 20 of 20 steps
-([runs/release_1_0.rst](runs/release_1_0.rst)). Its layout is byte for byte
-that of a24d89e, whose figures the table gives. The release holds the RTL and
-testbench, the constraints of both modes, the flow from synthesis to GDS with
-its eco stage, the sign-off configuration, and the hand-off views that
-`make views` writes: routed GDS, LEF abstract, Liberty at SS and FF, scan
-netlist with its chain table, SPEF and SDC. The modem top works from
-[doc/integration.rst](doc/integration.rst). Later commits change documents and
-run records, and 9e9e53b merges repeated lists in the flow scripts; rebuilt at
-that commit, the final DEF is still byte for byte the released one. The
-release commit stays buildable as it is.
+| release | commit | change | layout | sign-off |
+|---|---|---|---|---|
+| 1.0 | a441dce | first sign-off | placed and routed from synthesis, final DEF md5 5614c6c8 | `make signoff` and `--release` passed from a new checkout ([runs/release_1_0.rst](runs/release_1_0.rst)) |
+| 1.1 | RELEASE11 | a waiting error block is stale at age 4 from its admission, whether or not its word 0 is held | release 1.0 changed by ECO: 39 cells added, 14 gates removed, nothing moved | `make signoff` and `--release` passed from a new checkout ([runs/release_1_1.rst](runs/release_1_1.rst)) |
+
+Release 1.1 fixes an error block that waited without limit when the error
+stream stopped after its word 0. Once its 4-bit age wrapped, it was updated
+against the history of a newer block and wrote that product into every tap
+([runs/eco_stale_wait.rst](runs/eco_stale_wait.rst)). The main branch holds
+release 1.1: its RTL, model, testbench and documents are the fixed design,
+and `eco/` keeps the change as a patch. `make signoff` rebuilds the release
+1.0 layout with the patch taken back, checks its final DEF against the
+release's md5, and makes the change on it by ECO
+([eco/README.rst](eco/README.rst)). The modem top keeps its outline, pins,
+clock tree and power feed ([doc/integration.rst](doc/integration.rst)).
+Release 1.0 stays buildable at its own commit.
 
 Documents
 ---------
@@ -88,7 +95,7 @@ Documents
 | [doc/integration.rst](doc/integration.rst) | what the modem top and the neighbours must provide: outline, pins, power feed, clock, port timing, scan and views |
 | [doc/design_review.rst](doc/design_review.rst) | the review of the plan: failing cases, fixes and covering runs |
 | [doc/model.rst](doc/model.rst) | the reference model and the closed-loop study |
-| [eco/README.rst](eco/README.rst) | how a change after the freeze is made as an ECO |
+| [eco/README.rst](eco/README.rst) | the releases' changes by ECO, the rebuilt start layout and the change stage |
 | [runs/](runs/) | the table of runs and a record of each run that decided something |
 
 Building and testing
@@ -102,18 +109,19 @@ each one runs. `build/` holds every result and can be a link to a larger disk.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: model self-test, the project's checks on bad inputs, sign-off of the design, bench, coverage and mutants, synthesis, the reset and equivalence checks, placement with the early sign-off, routing with sign-off's layout checks, equivalence of the final netlist, the scan, latency, fanout, SLVT and slack checks, and the views; ends with `N passed, N failed` |
+| `make ci` | the test command, which `.ci/run` calls: model self-test, the project's checks on bad inputs, sign-off of the design, bench, coverage and mutants, synthesis, the reset and equivalence checks, the rebuilt release 1.0 layout with its placement checks and the early sign-off, the change by ECO with sign-off's layout checks, equivalence of the final netlist, the scan, latency, fanout, SLVT and slack checks, and the views; ends with `N passed, N failed` |
 | `make synth` | synthesis into `build/fde/synth/fde.v` |
-| `make place` | floorplan, pins, macros, taps, power grid, scan, placement and the placed timing report |
-| `make route` | clock tree, routing, fill, the eco stage, the final database, netlist and GDS, and the final timing report |
+| `make eco-start` | the release 1.0 layout, rebuilt in `build/fde/eco_base` with the patches of `eco/` taken back and checked by its md5: floorplan, pins, macros, taps, power grid, scan, placement, clock tree, routing, fill and the eco stage |
+| `make place` | the placed database of that rebuild, with its placed timing report |
+| `make route` | the change by ECO on the release 1.0 layout (eco_change stage), the final database, netlist and GDS, and the final timing report |
+| `make frozen` | the frozen table of sign-off (`signoff/frozen.toml`) from the cells that the change removed |
 | `make feed`, `make feed-sensitivity` | the feed points of the modem's power lines as sign-off sources (`signoff/feed.toml`), and the drop with thinner feeds |
-| `make eco-copy` | an ECO in a copy of the project, from the frozen routed database ([eco/README.rst](eco/README.rst)) |
 | `make views` | the hand-off views in `build/fde/views`: GDS, LEF, Liberty at SS and FF, scan netlist with its chain table, SPEF and SDC |
 | `make views-check`, `make views-check-selftest` | the views against the layout, the block's own timing and the scan stitch (see the views in [doc/integration.rst](doc/integration.rst)), and the same check on bad copies of the views |
-| `make signoff` | everything to GDS, the whole sign-off, then the project's own checks and their selftests |
+| `make signoff` | everything to GDS, the ECO included, the whole sign-off, then the project's own checks and their selftests |
 | `make check-selftests` | every own check run on a bad input that it must reject with its fail line (about 2 minutes, [runs/check_selftests.rst](runs/check_selftests.rst)); `make check-selftest` holds the cheap cases that CI runs |
 | `make check-scan`, `make check-latency` | scan shift through every chain, and both latencies, on a netlist |
-| `make equiv` | equivalence of a netlist with the RTL |
+| `make equiv` | equivalence of a netlist with the RTL; a layout made by ECO is proved against the synthesized netlist, which is proved against the RTL |
 | `make check-reset-x` | four-state reset simulation: no control output unknown after reset |
 | `python3 model/closed_loop.py --study` | closed-loop study of the model (outside CI, about 4 minutes) |
 
