@@ -19,7 +19,7 @@ LEVEL = 512.0
 TRANSFORM_SCALE = 32.0
 LOCK_WINDOW = 8
 COMMAND_SLOT = 64
-RESET_SETTING = (13, 2, 10)
+FORMER_RESET_SETTING = (13, 2, 10)
 
 STEADY = dict(snr_db=38.0, rolloff=0.1, mixing_deg=1.0, mixing_phase=0.7, dgd=0.03,
               dispersion=0.03, offset_x=0.0, offset_y=0.0, phase_x=0.01, phase_y=-0.01,
@@ -291,9 +291,9 @@ def main():
     parser.add_argument("--scenario", choices=CHANNELS, default="steady")
     parser.add_argument("--blocks", type=int, default=1000)
     parser.add_argument("--measure", type=int, default=300)
-    parser.add_argument("--mu", type=int, default=RESET_SETTING[0])
-    parser.add_argument("--kp", type=int, default=RESET_SETTING[1])
-    parser.add_argument("--ki", type=int, default=RESET_SETTING[2])
+    parser.add_argument("--mu", type=int, default=FORMER_RESET_SETTING[0])
+    parser.add_argument("--kp", type=int, default=FORMER_RESET_SETTING[1])
+    parser.add_argument("--ki", type=int, default=FORMER_RESET_SETTING[2])
     parser.add_argument("--hold", type=int, default=0, help="blocks frozen after reset")
     parser.add_argument("--seed", type=int, nargs="+", default=[1, 2, 3])
     parser.add_argument("--jobs", type=int, default=4)
