@@ -8,8 +8,8 @@ the two polarizations' carrier loops, and 1024-QAM decision-directed carrier
 recovery of each polarization. It is one flat ASAP7 macro, `fde`, clocked at
 1.5 GHz, with ten SRAMs. The design is **signed off** at release 1.1: from a
 new checkout, `make signoff` built the release 1.1 layout by ECO on the
-release 1.0 layout and the whole sign-off ended `SIGNOFF PASS` at commit
-RELEASE11, with the frozen check judged, inside the frozen outline and under
+release 1.0 layout and the whole sign-off ended `SIGNOFF PASS` with the
+frozen check judged ([runs/release_1_1.rst](runs/release_1_1.rst)), inside the frozen outline and under
 the die-area goal, and the project's own checks passed on the same netlist.
 Figures that rest on the typical-only SRAM views (timing of paths through the
 SRAMs, power and static drop) are estimates.
@@ -20,7 +20,7 @@ Targets and results
 -------------------
 
 All figures come from the whole sign-off run and the project's own checks of
-release 1.1, commit RELEASE11 ([runs/release_1_1.rst](runs/release_1_1.rst),
+release 1.1 ([runs/release_1_1.rst](runs/release_1_1.rst),
 [runs/eco_stale_wait.rst](runs/eco_stale_wait.rst)). They equal those of release 1.0 (a24d89e,
 [runs/closure_signoff.rst](runs/closure_signoff.rst)) to the digits given,
 except the cell counts.
@@ -64,6 +64,13 @@ Open and weak points, none of which fails a limit:
   mostly OCV on the tree below their branch point
   ([runs/clock_spread_and_hold.rst](runs/clock_spread_and_hold.rst)).
 - Flat timing across a hierarchy does not apply, since the block is one level.
+- The ECO stage finds changed registers by simulating both syntheses on
+  16,384 patterns. A change that shows only under rarer conditions would be
+  missed there, and only the equivalence checks of sign-off and `make equiv`
+  would catch it ([runs/eco_stale_wait.rst](runs/eco_stale_wait.rst)).
+- The equivalence checker did not decide the ECO layout against the RTL
+  directly (600 to 900 s, undecided). It proves the layout against the
+  synthesized netlist, and that netlist against the RTL.
 
 Releases
 --------
@@ -71,7 +78,7 @@ Releases
 | release | commit | change | layout | sign-off |
 |---|---|---|---|---|
 | 1.0 | a441dce | first sign-off | placed and routed from synthesis, final DEF md5 5614c6c8 | `make signoff` and `--release` passed from a new checkout ([runs/release_1_0.rst](runs/release_1_0.rst)) |
-| 1.1 | RELEASE11 | a waiting error block is stale at age 4 from its admission, whether or not its word 0 is held | release 1.0 changed by ECO: 39 cells added, 14 gates removed, nothing moved | `make signoff` and `--release` passed from a new checkout ([runs/release_1_1.rst](runs/release_1_1.rst)) |
+| 1.1 | named in [runs/release_1_1.rst](runs/release_1_1.rst) | a waiting error block is stale at age 4 from its admission, whether or not its word 0 is held | release 1.0 changed by ECO: 39 cells added, 14 gates removed, nothing moved | `make signoff` and `--release` passed from a new checkout ([runs/release_1_1.rst](runs/release_1_1.rst)) |
 
 Release 1.1 fixes an error block that waited without limit when the error
 stream stopped after its word 0. Once its 4-bit age wrapped, it was updated
