@@ -163,7 +163,8 @@ sign-off's ``frozen`` check:
    * - farthest new cell from the mean of its neighbours
      - 1.5 um
    * - nets routed again (stage, sign-off ``nets_rerouted``)
-     - 103, 118 (the router also rerouted neighbours)
+     - 103, 117 (the router also rerouted neighbours; 118 on the first
+       build of the stage, before it timed the changed endpoints)
    * - repair buffers and resizes
      - none were needed
    * - router markers
@@ -218,8 +219,13 @@ result), in ps:
 The new admission compare on ``wait_old`` costs it 157 ps of its margin and
 it keeps 99 ps. The worst paths of the block did not move. In sign-off,
 setup at SS is still +25.1 ps (``u_filter_y.tap_c1[2]`` to
-``u_filter_y.sum_q[16]``) and hold at FF +6.1 ps (``td_y_q[14]`` to
-``u_td_ctrl.sample[62]``), as on release 1.0.
+``u_filter_y.sum_q[16]``) and hold at FF +6.1 ps, as on release 1.0. The
+first build of the stage had the same hold end as release 1.0
+(``td_y_q[14]`` to ``u_td_ctrl.sample[62]``, +6.06 ps). Once the stage also
+timed the changed endpoints on the extracted start, the router's result
+changed in detail, and the released layout's worst hold end is a scan
+input (``u_ebuf_y.wr_data_q[61]`` to ``u_update_y.u_rotate.total_q[32]/SI``,
++6.12 ps). The sign-off of the release is in the Release 1.1 record.
 
 Equivalence of the result was checked three ways. Sign-off's ``equiv``
 (final netlist against the 1.1 synthesis) and ``rtl`` (against the RTL)

@@ -143,3 +143,12 @@ estimates.
      - 0
      - 0
      - 12,256 cells, 3,036 macros
+   * - `release 1.1 <release_1_1.rst>`_
+     - e7e6715, new checkout
+     - GDS by ECO, whole sign-off, release bars, own checks, CI
+     - +25.1
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 12,256 cells, 3,036 macros

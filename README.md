@@ -8,8 +8,8 @@ the two polarizations' carrier loops, and 1024-QAM decision-directed carrier
 recovery of each polarization. It is one flat ASAP7 macro, `fde`, clocked at
 1.5 GHz, with ten SRAMs. The design is **signed off** at release 1.1: from a
 new checkout, `make signoff` built the release 1.1 layout by ECO on the
-release 1.0 layout and the whole sign-off ended `SIGNOFF PASS` with the
-frozen check judged ([runs/release_1_1.rst](runs/release_1_1.rst)), inside the frozen outline and under
+release 1.0 layout and the whole sign-off ended `SIGNOFF PASS` at commit
+e7e6715, with the frozen check judged ([runs/release_1_1.rst](runs/release_1_1.rst)), inside the frozen outline and under
 the die-area goal, and the project's own checks passed on the same netlist.
 Figures that rest on the typical-only SRAM views (timing of paths through the
 SRAMs, power and static drop) are estimates.
@@ -20,7 +20,7 @@ Targets and results
 -------------------
 
 All figures come from the whole sign-off run and the project's own checks of
-release 1.1 ([runs/release_1_1.rst](runs/release_1_1.rst),
+release 1.1, commit e7e6715 ([runs/release_1_1.rst](runs/release_1_1.rst),
 [runs/eco_stale_wait.rst](runs/eco_stale_wait.rst)). They equal those of release 1.0 (a24d89e,
 [runs/closure_signoff.rst](runs/closure_signoff.rst)) to the digits given,
 except the cell counts.
@@ -78,7 +78,7 @@ Releases
 | release | commit | change | layout | sign-off |
 |---|---|---|---|---|
 | 1.0 | a441dce | first sign-off | placed and routed from synthesis, final DEF md5 5614c6c8 | `make signoff` and `--release` passed from a new checkout ([runs/release_1_0.rst](runs/release_1_0.rst)) |
-| 1.1 | named in [runs/release_1_1.rst](runs/release_1_1.rst) | a waiting error block is stale at age 4 from its admission, whether or not its word 0 is held | release 1.0 changed by ECO: 39 cells added, 14 gates removed, nothing moved | `make signoff` and `--release` passed from a new checkout ([runs/release_1_1.rst](runs/release_1_1.rst)) |
+| 1.1 | e7e6715 | a waiting error block is stale at age 4 from its admission, whether or not its word 0 is held | release 1.0 changed by ECO: 39 cells added, 14 gates removed, nothing moved, final DEF md5 1ccbcd69 | `make signoff`, `--release` and `.ci/run` passed from new checkouts ([runs/release_1_1.rst](runs/release_1_1.rst)) |
 
 Release 1.1 fixes an error block that waited without limit when the error
 stream stopped after its word 0. Once its 4-bit age wrapped, it was updated
