@@ -70,15 +70,6 @@ if {[failures $before] == 0 && !$edits} {
 }
 
 # cells and connections before the round
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
-    return [lsort $pins]
-}
-
 set old_cells [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isFiller]} continue
@@ -167,17 +158,7 @@ foreach net [$block getNets] {
 }
 puts "eco: $rerouted nets to route again"
 
-global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $stage_dir/eco_drc.rpt -verbose 1
-detailed_route -check_only -output_drc $stage_dir/check_drc.rpt
-set_thread_count $::env(FLOW_THREADS)
-set markers 0
-set report [open $stage_dir/check_drc.rpt]
-foreach line [split [read $report] \n] {
-    if {[string match "violation type*" $line]} { incr markers }
-}
-close $report
+set markers [route_changed_nets]
 
 # the database is written before extraction, which drops the router's patches
 save_stage eco

@@ -2,17 +2,6 @@ source $::env(FLOW_DIR)/load.tcl
 
 set start_time [clock seconds]
 set rules $platform/rcx_patterns.rules
-set prefix $::env(ECO_PREFIX)
-
-# cells and connections of the start
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
-    return [lsort $pins]
-}
 
 set fill_masters [fill_masters]
 proc is_fill {inst} {
@@ -20,6 +9,7 @@ proc is_fill {inst} {
     return [expr {[[$inst getMaster] getName] in $fill_masters}]
 }
 
+# cells and connections of the start
 set start_cells [dict create]
 foreach inst [$block getInsts] {
     dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin]]
@@ -316,17 +306,7 @@ foreach net [changed_nets] {
 }
 puts "eco: $rerouted nets to route again"
 
-global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $stage_dir/eco_drc.rpt -verbose 1
-detailed_route -check_only -output_drc $stage_dir/check_drc.rpt
-set_thread_count $::env(FLOW_THREADS)
-set markers 0
-set report [open $stage_dir/check_drc.rpt]
-foreach line [split [read $report] \n] {
-    if {[string match "violation type*" $line]} { incr markers }
-}
-close $report
+set markers [route_changed_nets]
 
 # the database is written before extraction, which drops the router's patches
 save_stage eco_change

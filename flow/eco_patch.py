@@ -166,35 +166,29 @@ class Netlist:
             points[port] = port
         return points
 
-    def digests(self, groups):
-        """A digest of every net's cone, down to boundary outputs, ports and ties.
-
-        Inputs that a cell's function lets swap are taken as a sorted set, so that
-        a swap of like pins leaves the digest as it is.
-        """
-        digests = {}
+    def evaluate(self, leaf, gate):
+        """A value for every net, taken from leaf() or else from gate() on its driver's input values."""
+        values = {}
         for start in list(self.drivers) + sorted(self.inputs):
             stack = [start]
             while stack:
                 net = stack[-1]
-                if net in digests:
+                if net in values:
                     stack.pop()
                     continue
-                text = self.leaf_name(net)
-                if text is None:
+                value = leaf(net)
+                if value is None:
                     name, pin = self.drivers[net]
                     master, pins = self.cells[name]
                     inputs = {p: n for p, n in pins.items() if self.direction(master, p) != "OUTPUT"}
-                    waiting = [n for n in inputs.values() if n not in digests]
+                    waiting = [n for n in inputs.values() if n not in values]
                     if waiting:
                         stack.extend(waiting)
                         continue
-                    parts = [",".join(sorted(digests[inputs[p]] for p in group if p in inputs))
-                             for group in groups[master]]
-                    text = f"{function_name(master)}.{pin}(" + ";".join(parts) + ")"
-                digests[net] = hashlib.blake2b(text.encode(), digest_size=12).hexdigest()
+                    value = gate(master, pin, {p: values[n] for p, n in inputs.items()})
+                values[net] = value
                 stack.pop()
-        return digests
+        return values
 
     def leaf_name(self, net):
         if net in self.inputs:
@@ -212,6 +206,25 @@ class Netlist:
             return f"tie {function_name(master)}"
         return None
 
+    def digests(self, groups):
+        """A digest of every net's cone, down to boundary outputs, ports and ties.
+
+        Inputs that a cell's function lets swap are taken as a sorted set, so that
+        a swap of like pins leaves the digest as it is.
+        """
+        def digest(text):
+            return hashlib.blake2b(text.encode(), digest_size=12).hexdigest()
+
+        def leaf(net):
+            text = self.leaf_name(net)
+            return None if text is None else digest(text)
+
+        def gate(master, pin, inputs):
+            parts = [",".join(sorted(inputs[p] for p in group if p in inputs)) for group in groups[master]]
+            return digest(f"{function_name(master)}.{pin}(" + ";".join(parts) + ")")
+
+        return self.evaluate(leaf, gate)
+
     def simulate(self, functions, width):
         """Values of every net under random patterns, drawn from the names of the leaves.
 
@@ -220,7 +233,6 @@ class Netlist:
         equal values, whatever their structure.
         """
         mask = (1 << width) - 1
-        values = {}
 
         # In each block of 1024 patterns the bits of one register or port bus share
         # a weight, so that decoded values such as a count at zero are reached too.
@@ -241,41 +253,22 @@ class Netlist:
             return value
 
         def leaf(net):
-            if net in self.inputs:
-                return pattern(f"port {net}")
-            if re.fullmatch(r"\d+'[bh][0-9a-fA-F]+", net):
+            text = self.leaf_name(net)
+            if text is None:
+                return None
+            if text.startswith("const "):
                 return mask if int(net.split("'")[1][1:], 16 if "'h" in net else 2) else 0
-            driver = self.drivers.get(net)
-            if driver is None:
-                return pattern(f"undriven {net}")
-            name, pin = driver
-            if self.is_boundary(self.cells[name][0]):
-                return pattern(f"cell {name}/{pin}")
-            return None
+            if text.startswith("tie "):
+                return mask if text == "tie TIEHI" else 0
+            return pattern(text)
 
-        for start in list(self.drivers) + sorted(self.inputs):
-            stack = [start]
-            while stack:
-                net = stack[-1]
-                if net in values:
-                    stack.pop()
-                    continue
-                value = leaf(net)
-                if value is None:
-                    name, pin = self.drivers[net]
-                    master, pins = self.cells[name]
-                    inputs = {p: n for p, n in pins.items() if self.direction(master, p) != "OUTPUT"}
-                    waiting = [n for n in inputs.values() if n not in values]
-                    if waiting:
-                        stack.extend(waiting)
-                        continue
-                    function = functions.get((master, pin))
-                    if function is None:
-                        raise SystemExit(f"eco_patch: no function for {master} pin {pin}")
-                    value = function({p: values[n] for p, n in inputs.items()}) & mask
-                values[net] = value
-                stack.pop()
-        return values
+        def gate(master, pin, inputs):
+            function = functions.get((master, pin))
+            if function is None:
+                raise SystemExit(f"eco_patch: no function for {master} pin {pin}")
+            return function(inputs) & mask
+
+        return self.evaluate(leaf, gate)
 
 
 def read_functions(paths):

@@ -17,7 +17,7 @@ FLOW_STAGES   := floorplan pins macros tapcells pdn scan_swap global_place scan_
 TREE_STAGES   := groute fill droute eco eco_change final final_report
 CONFIG_SETTINGS := $(shell sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' $(FLOW_DIR)/config.mk)
 
-# the eco settings stamp the eco stage alone, so that a change of them reruns nothing before it
+# the eco settings stamp the eco and eco_change stages alone, so that a change of them reruns nothing before them
 FLOW_SETTINGS := $(filter-out ECO_%,$(CONFIG_SETTINGS))
 eco_settings  := $(filter ECO_%,$(CONFIG_SETTINGS))
 eco_files     := $(ECO_EDITS)

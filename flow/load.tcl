@@ -66,3 +66,30 @@ proc fill_masters {} {
     }
     return $masters
 }
+
+# pins of a net, to tell which nets an eco round changed
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    return [lsort $pins]
+}
+
+# the round's destroyed wires routed again, with the count of router markers left
+proc route_changed_nets {} {
+    global stage_dir
+    global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+    set_thread_count $::env(ROUTE_THREADS)
+    detailed_route -output_drc $stage_dir/eco_drc.rpt -verbose 1
+    detailed_route -check_only -output_drc $stage_dir/check_drc.rpt
+    set_thread_count $::env(FLOW_THREADS)
+    set markers 0
+    set report [open $stage_dir/check_drc.rpt]
+    foreach line [split [read $report] \n] {
+        if {[string match "violation type*" $line]} { incr markers }
+    }
+    close $report
+    return $markers
+}
