@@ -34,6 +34,13 @@ same as in the working build of the project.
      - 20 passed, 0 failed (equivalence of the ECO layout against the synthesized netlist included)
      - 30 min 46 s, while the release bars ran beside it
 
+After the release, f56283f merged repeated code of the two eco stages and of the
+patch script. Rebuilt there, the release 1.0 final DEF still matched its md5,
+the release 1.1 final DEF and netlist were byte for byte the released ones
+(md5 1ccbcd69 and 20a74e16), the patch script wrote the same edits, and the
+own checks and their selftests passed (15 of 15, the equivalence of the final
+netlist included). The whole sign-off was not run again there.
+
 An earlier clone of 06f94a5, which differs from e7e6715 in documents, run
 records and the closed-loop study's default setting only, gave the same final
 DEF and the same verdicts with ``make signoff`` (34 min 54 s).
