@@ -51,3 +51,8 @@ define simulate_gates
 endef
 
 include tools/equiv.mk
+
+# simulation with a value dump of every signal and array: $(1) top, $(2) sources, $(3) log, $(4) dump, $(5) plusargs
+define simulate_dump
+	$(SIM_RUN) --threads $(THREADS) --seed 1 --top $(1) -vcd $(4) +vcd_arrays $(2) $(5) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
+endef
