@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fails on negative slack of a flow stage that signoff/pending does not list."""
+"""Fails on negative slack of a flow stage that the pending list does not list."""
 
 import argparse
 import sys
@@ -30,7 +30,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("summary", help="the stage's summary.txt")
     parser.add_argument("--stage", required=True, help="stage name, used in the pending keys")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     parser.add_argument("--checks", default="setup,hold",
                         help="which slacks are judged; the others are printed only")
     args = parser.parse_args()
