@@ -168,6 +168,7 @@ module fde (
   fde_ebin_in u_ebin_in (
     .clk          (clk),
     .rst          (rst[1]),
+    .scan_en      (scan_en),
     .rst_n        (rst_n),
     .init_done    (init_done),
     .ebin_valid   (ebin_valid),
@@ -224,6 +225,7 @@ module fde (
   fde_cr u_cr_x (
     .clk       (clk),
     .rst       (rst[4]),
+    .scan_en   (scan_en),
     .in_valid  (sample_valid),
     .in_i      (sample[15:0]),
     .in_q      (sample[31:16]),
@@ -248,6 +250,7 @@ module fde (
   fde_cr u_cr_y (
     .clk       (clk),
     .rst       (rst[5]),
+    .scan_en   (scan_en),
     .in_valid  (sample_valid),
     .in_i      (sample[47:32]),
     .in_q      (sample[63:48]),
@@ -280,6 +283,7 @@ module fde (
   fde_err_form u_err_x (
     .clk       (clk),
     .rst       (rst[6]),
+    .scan_en   (scan_en),
     .dec_valid (dec_x_valid),
     .dec_k_i   (dec_x_k_i),
     .dec_k_q   (dec_x_k_q),
@@ -295,6 +299,7 @@ module fde (
   fde_err_form u_err_y (
     .clk       (clk),
     .rst       (rst[7]),
+    .scan_en   (scan_en),
     .dec_valid (dec_y_valid),
     .dec_k_i   (dec_y_k_i),
     .dec_k_q   (dec_y_k_q),
@@ -324,6 +329,7 @@ module fde (
   fde_td_ctrl #(.CREDITS(8), .SYM_WIDTH(84)) u_td_ctrl (
     .clk           (clk),
     .rst           (rst[9]),
+    .scan_en       (scan_en),
     .rst_n         (rst_n),
     .init_done     (init_done),
     .td_valid      (td_valid),
@@ -342,6 +348,8 @@ module fde (
   fde_out_fifo #(.WIDTH(64), .DEPTH(8)) u_err_fifo (
     .clk       (clk),
     .rst       (port_reset | rst[11]),
+    .scan_en   (scan_en),
+    .gate_open (rst[11]),
     .in_valid  (e_x_valid),
     .in_data   ({e_y_q, e_y_i, e_x_q, e_x_i}),
     .out_valid (err_valid),
@@ -355,6 +363,8 @@ module fde (
   fde_out_fifo #(.WIDTH(84), .DEPTH(8)) u_sym_fifo (
     .clk       (clk),
     .rst       (port_reset | rst[12]),
+    .scan_en   (scan_en),
+    .gate_open (rst[12]),
     .in_valid  (sym_queue_valid),
     .in_data   (sym_queue_data),
     .out_valid (sym_valid),
@@ -375,6 +385,7 @@ module fde (
   fde_phase_diff u_phase_diff (
     .clk       (clk),
     .rst       (rst[8]),
+    .scan_en   (scan_en),
     .theta_x   (theta_x),
     .theta_y   (theta_y),
     .slot0     (slot0),
@@ -554,6 +565,7 @@ module fde (
   fde_update_ctrl u_update_ctrl (
     .clk                (clk),
     .rst                (rst[2]),
+    .scan_en            (scan_en),
     .slot_valid         (slot_valid),
     .slot_index         (slot_index),
     .slot_store         (slot_store),
@@ -698,33 +710,37 @@ module fde (
   // command decode and registers
   logic [63:0] response;
 
+  logic [6:0] response_load;
+
   fde_packet u_packet (
-    .clk          (clk),
-    .rst          (rst[3]),
-    .cmd_valid    (slot_valid & slot_cfg),
-    .cmd_word     (slot_word),
-    .busy         (busy),
-    .hist_valid   (hist_valid),
-    .bin_framing  (slot_framing),
-    .ebin_framing (word_framing),
-    .dropped_inc  (dropped_inc),
-    .lost_inc     (lost_inc),
-    .lost_amount  (lost_amount),
-    .theta_x      (theta_x),
-    .theta_y      (theta_y),
-    .freq_x       (freq_x),
-    .freq_y       (freq_y),
-    .tap_x_rdata  (tapf_x_rdata),
-    .tap_y_rdata  (tapf_y_rdata),
-    .frozen       (frozen),
-    .mu           (mu),
-    .kp           (kp),
-    .ki           (ki),
-    .config_we    (config_we),
-    .config_lane  (config_lane),
-    .config_addr  (config_addr),
-    .config_data  (config_data),
-    .response     (response)
+    .clk           (clk),
+    .rst           (rst[3]),
+    .scan_en       (scan_en),
+    .cmd_valid     (slot_valid & slot_cfg),
+    .cmd_word      (slot_word),
+    .response_load (response_load),
+    .busy          (busy),
+    .hist_valid    (hist_valid),
+    .bin_framing   (slot_framing),
+    .ebin_framing  (word_framing),
+    .dropped_inc   (dropped_inc),
+    .lost_inc      (lost_inc),
+    .lost_amount   (lost_amount),
+    .theta_x       (theta_x),
+    .theta_y       (theta_y),
+    .freq_x        (freq_x),
+    .freq_y        (freq_y),
+    .tap_x_rdata   (tapf_x_rdata),
+    .tap_y_rdata   (tapf_y_rdata),
+    .frozen        (frozen),
+    .mu            (mu),
+    .kp            (kp),
+    .ki            (ki),
+    .config_we     (config_we),
+    .config_lane   (config_lane),
+    .config_addr   (config_addr),
+    .config_data   (config_data),
+    .response      (response)
   );
 
   // equalized bins out
@@ -732,24 +748,27 @@ module fde (
   logic [69:0] eq_queue_data;
 
   fde_eq_out u_eq_out (
-    .clk         (clk),
-    .rst         (rst[13]),
-    .lane_valid  (lane_valid),
-    .lane_cfg    (lane_cfg),
-    .lane_last   (lane_last),
-    .lane_block  (lane_block),
-    .out_x_i     (out_x_i),
-    .out_x_q     (out_x_q),
-    .out_y_i     (out_y_i),
-    .out_y_q     (out_y_q),
-    .response    (response),
-    .queue_valid (eq_queue_valid),
-    .queue_data  (eq_queue_data)
+    .clk           (clk),
+    .rst           (rst[13]),
+    .lane_valid    (lane_valid),
+    .lane_cfg      (lane_cfg),
+    .lane_last     (lane_last),
+    .lane_block    (lane_block),
+    .out_x_i       (out_x_i),
+    .out_x_q       (out_x_q),
+    .out_y_i       (out_y_i),
+    .out_y_q       (out_y_q),
+    .response      (response),
+    .queue_valid   (eq_queue_valid),
+    .queue_data    (eq_queue_data),
+    .response_load (response_load)
   );
 
   fde_out_fifo #(.WIDTH(70), .DEPTH(16), .FLAG_BITS(6)) u_eq_fifo (
     .clk       (clk),
     .rst       (port_reset | rst[10]),
+    .scan_en   (scan_en),
+    .gate_open (rst[10]),
     .in_valid  (eq_queue_valid),
     .in_data   (eq_queue_data),
     .out_valid (eq_valid),

@@ -1,6 +1,7 @@
 module fde_cr (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [15:0] in_i,
   input  logic [15:0] in_q,
@@ -82,6 +83,23 @@ module fde_cr (
     end
   end
 
+  // stage clocks
+  // Samples are at least three cycles apart, so each pipeline stage is clocked
+  // only in the cycle in which its sample moves on, and during reset.
+  logic [7:1] stage_clk;
+  logic [7:1] stage_load;
+
+  assign stage_load = {stage_valid[7:2], in_valid};
+
+  for (genvar stage = 1; stage <= 7; stage++) begin : g_stage
+    fde_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (rst | stage_load[stage]),
+      .test_en (scan_en),
+      .gclk    (stage_clk[stage])
+    );
+  end
+
   // table at the phase of the cycle before acceptance
   logic [15:0] table_c;
   logic [15:0] table_s;
@@ -126,7 +144,7 @@ module fde_cr (
   logic [1:0][31:0] rows_i;
   logic [1:0][31:0] rows_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     rows_i <= derotate_i;
     rows_q <= derotate_q;
   end
@@ -142,7 +160,7 @@ module fde_cr (
   assign product_i = rows_i[0] + rows_i[1];
   assign product_q = rows_q[0] + rows_q[1];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     upper_i <= product_i[31:13];
     upper_q <= product_q[31:13];
     sticky_i <= |product_i[12:0];
@@ -153,7 +171,7 @@ module fde_cr (
   logic [15:0] rounded_i;
   logic [15:0] rounded_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     rounded_i <= round_saturate(upper_i, sticky_i);
     rounded_q <= round_saturate(upper_q, sticky_q);
   end
@@ -162,7 +180,7 @@ module fde_cr (
   (* keep *) logic [4:0] dec_k_i_c0;
   (* keep *) logic [4:0] dec_k_q_c0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     z_i <= rounded_i;
     z_q <= rounded_q;
     k_i <= decide(rounded_i[15:10]);
@@ -185,7 +203,7 @@ module fde_cr (
   logic [15:0] hold_c;
   logic [15:0] hold_s;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     if (in_valid) begin
       hold_y_i <= in_i;
       hold_y_q <= in_q;
@@ -194,7 +212,7 @@ module fde_cr (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     if (stage_valid[4]) begin
       dec_y_i <= hold_y_i;
       dec_y_q <= hold_y_q;
@@ -221,7 +239,7 @@ module fde_cr (
 
   logic [1:0][22:0] detect_rows;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[5]) begin
     detect_rows <= detect;
   end
 
@@ -246,7 +264,7 @@ module fde_cr (
   logic [22:0] biased_p;
   logic [22:0] biased_i;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[6]) begin
     biased_p <= detect_rows[0] + detect_rows[1] + half_step(gain_p);
     biased_i <= detect_rows[0] + detect_rows[1] + half_step(gain_i);
   end
@@ -255,7 +273,7 @@ module fde_cr (
   logic [21:0] proportional_term;
   logic [21:0] integral_term;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[7]) begin
     proportional_term <= round_even(biased_p, shift_p);
     integral_term <= round_even(biased_i, shift_i);
   end

@@ -1,6 +1,7 @@
 module fde_ebin_in (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        init_done,
 
@@ -118,15 +119,50 @@ module fde_ebin_in (
         delay_valid[stage] <= delay_valid[stage-1];
     end
 
-  always_ff @(posedge clk) begin
-    delay_addr[0] <= word_index[6:1];
-    delay_x[0]    <= {word_x, even_x};
-    delay_y[0]    <= {word_y, even_y};
-    for (int stage = 1; stage < DELAY; stage++) begin
-      delay_addr[stage] <= delay_addr[stage-1];
-      delay_x[stage]    <= delay_x[stage-1];
-      delay_y[stage]    <= delay_y[stage-1];
+  // Each stage is clocked only as a pair moves on, and during reset. The
+  // first stage opens on every odd word, whether it is kept or not, to keep
+  // the keep decision of the update sequencer off the gate's enable.
+  logic [DELAY-1:0] delay_load;
+  logic [DELAY-1:0] delay_clk;
+
+  assign delay_load[0] = word_valid & word_index[0];
+
+  for (genvar stage = 0; stage < DELAY; stage++) begin : g_delay
+    if (stage > 0) begin : g_load
+      assign delay_load[stage] = delay_valid[stage-1];
     end
+
+    fde_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (rst | delay_load[stage]),
+      .test_en (scan_en),
+      .gclk    (delay_clk[stage])
+    );
+  end
+
+  // each stage holds registers of its own, so that no array is written under several clocks
+  for (genvar stage = 0; stage < DELAY; stage++) begin : g_stage
+    logic [5:0]  addr;
+    logic [63:0] pair_x;
+    logic [63:0] pair_y;
+
+    if (stage == 0) begin : g_first
+      always_ff @(posedge delay_clk[0]) begin
+        addr   <= word_index[6:1];
+        pair_x <= {word_x, even_x};
+        pair_y <= {word_y, even_y};
+      end
+    end else begin : g_next
+      always_ff @(posedge delay_clk[stage]) begin
+        addr   <= delay_addr[stage-1];
+        pair_x <= delay_x[stage-1];
+        pair_y <= delay_y[stage-1];
+      end
+    end
+
+    assign delay_addr[stage] = addr;
+    assign delay_x[stage]    = pair_x;
+    assign delay_y[stage]    = pair_y;
   end
 
   assign ebuf_wr_en   = delay_valid[DELAY-1];

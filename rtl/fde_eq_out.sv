@@ -14,7 +14,8 @@ module fde_eq_out (
   input  logic [63:0] response,
 
   output logic        queue_valid,
-  output logic [69:0] queue_data
+  output logic [69:0] queue_data,
+  output logic [6:0]  response_load
 );
 
   // slot descriptor from the lanes' input to their output
@@ -37,6 +38,14 @@ module fde_eq_out (
     pipe_tag[0] <= {lane_block, lane_cfg, lane_last};
     for (int stage = 1; stage < DEPTH; stage++)
       pipe_tag[stage] <= pipe_tag[stage-1];
+  end
+
+  // a command slot entering the pipeline and in each stage but the last, which
+  // clock the stages of the packet handler's response one cycle ahead of it
+  assign response_load[0] = lane_valid & lane_cfg;
+
+  for (genvar stage = 1; stage < DEPTH; stage++) begin : g_command
+    assign response_load[stage] = pipe_valid[stage-1] & pipe_tag[stage-1][1];
   end
 
   // response replaces the bin of a command slot

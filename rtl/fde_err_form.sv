@@ -1,6 +1,7 @@
 module fde_err_form (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        dec_valid,
   input  logic [4:0]  dec_k_i,
   input  logic [4:0]  dec_k_q,
@@ -43,6 +44,21 @@ module fde_err_form (
 
   assign e_valid = stage_valid[2];
 
+  // stage clocks, open in the cycle in which a decision moves on and during reset
+  logic [2:0] stage_clk;
+  logic [2:0] stage_load;
+
+  assign stage_load = {stage_valid[1:0], dec_valid};
+
+  for (genvar stage = 0; stage < 3; stage++) begin : g_stage
+    fde_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (rst | stage_load[stage]),
+      .test_en (scan_en),
+      .gclk    (stage_clk[stage])
+    );
+  end
+
   // decision times rotation, compression
   logic [1:0][21:0] level_i_rows;
   logic [1:0][21:0] level_q_rows;
@@ -76,7 +92,7 @@ module fde_err_form (
   logic [1:0][21:0] rows_i;
   logic [1:0][21:0] rows_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     rows_i <= level_i_rows;
     rows_q <= level_q_rows;
   end
@@ -86,7 +102,7 @@ module fde_err_form (
   logic [15:0] sample_i;
   logic [15:0] sample_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     if (dec_valid) begin
       sample_i <= dec_y_i;
       sample_q <= dec_y_q;
@@ -97,13 +113,13 @@ module fde_err_form (
   logic [21:0] level_i;
   logic [21:0] level_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     level_i <= rows_i[0] + rows_i[1];
     level_q <= rows_q[0] + rows_q[1];
   end
 
   // round, subtract and saturate
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     e_i <= error_value(level_i, sample_i);
     e_q <= error_value(level_q, sample_q);
   end

@@ -17,13 +17,34 @@ module fde_hist_mem (
   logic [63:0] macro_data;
   logic        read_pending;
 
+  // register clocks
+  // the write data are loaded only with a write and the read data only after a read
+  logic write_clk;
+  logic read_clk;
+
+  fde_clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (we | gate_open),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  fde_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_pending | gate_open),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
   // input registers
   always_ff @(posedge clk) begin
-    en_q    <= en;
-    we_q    <= we;
-    addr_q  <= addr;
-    wdata_q <= wdata;
+    en_q   <= en;
+    we_q   <= we;
+    addr_q <= addr;
   end
+
+  always_ff @(posedge write_clk)
+    wdata_q <= wdata;
 
   // macro
   fde_clock_gate u_clock_gate (
@@ -43,10 +64,11 @@ module fde_hist_mem (
   );
 
   // read data register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     read_pending <= en_q & ~we_q;
+
+  always_ff @(posedge read_clk)
     if (read_pending)
       rdata <= macro_data;
-  end
 
 endmodule

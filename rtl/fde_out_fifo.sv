@@ -5,6 +5,8 @@ module fde_out_fifo #(
 ) (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       scan_en,
+  input  logic                       gate_open,
   input  logic                       in_valid,
   input  logic [WIDTH-1:0]           in_data,
   output logic                       out_valid,
@@ -76,9 +78,26 @@ module fde_out_fifo #(
   assign next_data = take_head ? head : in_data;
   assign load_data = take_head | bypass;
 
-  always_ff @(posedge clk)
-    if (in_valid)
-      entries[write_pointer] <= in_data;
+  // Each entry has its own clock gate, open in the cycles in which it is
+  // written. gate_open is the registered reset, since rst also follows the port.
+  // The entries are registers of their own, not an array written under
+  // several clocks, which synthesis and the proofs would take for a memory.
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] word;
+
+    fde_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (gate_open | (in_valid & (write_pointer == POINTER_BITS'(entry)))),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      word <= in_data;
+
+    assign entries[entry] = word;
+  end
 
   localparam int DATA_BITS = WIDTH - FLAG_BITS;
 

@@ -1,10 +1,12 @@
 module fde_packet (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // command slot, two cycles after acceptance
   input  logic        cmd_valid,
   input  logic [63:0] cmd_word,
+  input  logic [6:0]  response_load,
 
   // state behind the registers
   input  logic        busy,
@@ -158,23 +160,31 @@ module fde_packet (
   assign count_step[2] = 8'(framing_inc);
   assign count_step[3] = 8'(refused_inc);
 
-  always_ff @(posedge clk)
-    if (rst) begin
-      for (int number = 0; number < 4; number++)
-        counter[number] <= '0;
-    end else begin
-      for (int number = 0; number < 4; number++) begin
-        logic [16:0] sum;
+  // each counter is clocked only when it counts or is cleared, and during reset
+  for (genvar number = 0; number < 4; number++) begin : g_counter
+    logic        counter_clk;
+    logic [15:0] count;
+    logic [16:0] sum;
 
-        sum = {1'b0, counter[number]} + 17'(count_step[number]);
-        if (count_clear[number])
-          counter[number] <= '0;
-        else if (sum[16])
-          counter[number] <= 16'hffff;
-        else
-          counter[number] <= sum[15:0];
-      end
-    end
+    fde_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (rst | count_clear[number] | (count_step[number] != 8'd0)),
+      .test_en (scan_en),
+      .gclk    (counter_clk)
+    );
+
+    assign sum = {1'b0, count} + 17'(count_step[number]);
+
+    always_ff @(posedge counter_clk)
+      if (rst | count_clear[number])
+        count <= '0;
+      else if (sum[16])
+        count <= 16'hffff;
+      else
+        count <= sum[15:0];
+
+    assign counter[number] = count;
+  end
 
   // loop registers as they stood in the command's slot
   logic [23:0] theta_x_d [2];
@@ -234,37 +244,69 @@ module fde_packet (
   logic [1:0]  tap_sel   [3:6];
 
   always_ff @(posedge clk) begin
-    head[3]      <= {opcode, status, cmd_word[55:32]};
-    result[3]    <= (opcode == OP_READ) & read_known ? read_value : data;
     get_count[3] <= (opcode == OP_READ) & write_counter;
     count_sel[3] <= address[1:0];
     get_tap[3]   <= opcode == OP_TAP_READ;
     tap_sel[3]   <= {cmd_word[57], cmd_word[56]};
-
-    head[4]   <= head[3];
-    result[4] <= get_count[3] ? {16'd0, counter[count_sel[3]]} : result[3];
-
     for (int stage = 4; stage <= 6; stage++) begin
       get_tap[stage] <= get_tap[stage-1];
       tap_sel[stage] <= tap_sel[stage-1];
     end
-    for (int stage = 5; stage <= 10; stage++)
-      head[stage] <= head[stage-1];
-    result[5] <= result[4];
-    result[6] <= result[5];
+  end
 
-    if (get_tap[6])
-      case (tap_sel[6])
-        2'b00:   result[7] <= tap_x_rdata[31:0];
-        2'b01:   result[7] <= tap_y_rdata[31:0];
-        2'b10:   result[7] <= tap_x_rdata[63:32];
-        default: result[7] <= tap_y_rdata[63:32];
-      endcase
-    else
-      result[7] <= result[6];
-    result[8] <= result[7];
-    result[9] <= result[8];
-    result[10] <= result[9];
+  // Each stage of the response is clocked only as a command moves on, and
+  // during reset. From stage 4 on the command's slot is followed in the
+  // output pipeline, which gives the loads of stages 4 to 10.
+  logic [10:3] stage_load;
+  logic [10:3] stage_clk;
+
+  assign stage_load = {response_load, cmd_valid};
+
+  for (genvar stage = 3; stage <= 10; stage++) begin : g_stage
+    fde_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (rst | stage_load[stage]),
+      .test_en (scan_en),
+      .gclk    (stage_clk[stage])
+    );
+  end
+
+  // each stage holds registers of its own, so that no array is written under several clocks
+  for (genvar stage = 3; stage <= 10; stage++) begin : g_response
+    logic [31:0] stage_head;
+    logic [31:0] stage_result;
+
+    if (stage == 3) begin : g_command
+      always_ff @(posedge stage_clk[3]) begin
+        stage_head   <= {opcode, status, cmd_word[55:32]};
+        stage_result <= (opcode == OP_READ) & read_known ? read_value : data;
+      end
+    end else begin : g_next
+      always_ff @(posedge stage_clk[stage])
+        stage_head <= head[stage-1];
+
+      if (stage == 4) begin : g_count
+        always_ff @(posedge stage_clk[4])
+          stage_result <= get_count[3] ? {16'd0, counter[count_sel[3]]} : result[3];
+      end else if (stage == 7) begin : g_tap
+        always_ff @(posedge stage_clk[7])
+          if (get_tap[6])
+            case (tap_sel[6])
+              2'b00:   stage_result <= tap_x_rdata[31:0];
+              2'b01:   stage_result <= tap_y_rdata[31:0];
+              2'b10:   stage_result <= tap_x_rdata[63:32];
+              default: stage_result <= tap_y_rdata[63:32];
+            endcase
+          else
+            stage_result <= result[6];
+      end else begin : g_pass
+        always_ff @(posedge stage_clk[stage])
+          stage_result <= result[stage-1];
+      end
+    end
+
+    assign head[stage]   = stage_head;
+    assign result[stage] = stage_result;
   end
 
   assign response = {head[10], result[10]};

@@ -1,6 +1,7 @@
 module fde_phase_diff (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic [23:0] theta_x,
   input  logic [23:0] theta_y,
   input  logic        slot0,
@@ -67,7 +68,17 @@ module fde_phase_diff (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the stored rotations change once a block
+  logic store_clk;
+
+  fde_clock_gate u_store_gate (
+    .clk     (clk),
+    .enable  (rst | write_delay[1]),
+    .test_en (scan_en),
+    .gclk    (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
     if (rst) begin
       for (int entry = 0; entry < 4; entry++) begin
         store_c[entry] <= UNITY;

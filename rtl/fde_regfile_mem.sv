@@ -27,11 +27,42 @@ module fde_regfile_mem #(
   logic                 forward;
   logic [63:0]          forward_data;
 
+  // register clocks
+  // the write address and data are loaded only with a write, the forwarded
+  // word only on a collision and the read data only after a read
+  logic write_clk;
+  logic forward_clk;
+  logic read_clk;
+
+  fde_clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (wr_en | gate_open),
+    .test_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  fde_clock_gate u_forward_gate (
+    .clk     (clk),
+    .enable  (collision | gate_open),
+    .test_en (scan_en),
+    .gclk    (forward_clk)
+  );
+
+  fde_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_pending | gate_open),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
   // input registers
   always_ff @(posedge clk) begin
     rd_en_q   <= rd_en;
     rd_addr_q <= rd_addr;
     wr_en_q   <= wr_en;
+  end
+
+  always_ff @(posedge write_clk) begin
     wr_addr_q <= wr_addr;
     wr_data_q <= wr_data;
   end
@@ -89,12 +120,14 @@ module fde_regfile_mem #(
   always_ff @(posedge clk) begin
     read_pending <= rd_en_q;
     forward      <= collision;
-    if (collision)
-      forward_data <= wr_data_q;
   end
 
+  always_ff @(posedge forward_clk)
+    if (collision)
+      forward_data <= wr_data_q;
+
   // read data register
-  always_ff @(posedge clk)
+  always_ff @(posedge read_clk)
     if (read_pending)
       rd_data <= forward ? forward_data : macro_data;
 

@@ -4,6 +4,7 @@ module fde_td_ctrl #(
 ) (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic                 rst_n,
   input  logic                 init_done,
 
@@ -67,10 +68,29 @@ module fde_td_ctrl #(
   logic                 sym_mid_valid;
   logic [SYM_WIDTH-1:0] sym_mid_data;
 
-  always_ff @(posedge clk) begin
+  // symbol stage clocks, open as a symbol moves on and during reset
+  logic sym_mid_clk;
+  logic sym_out_clk;
+
+  fde_clock_gate u_sym_mid_gate (
+    .clk     (clk),
+    .enable  (rst | sym_in_valid),
+    .test_en (scan_en),
+    .gclk    (sym_mid_clk)
+  );
+
+  fde_clock_gate u_sym_out_gate (
+    .clk     (clk),
+    .enable  (rst | sym_mid_valid),
+    .test_en (scan_en),
+    .gclk    (sym_out_clk)
+  );
+
+  always_ff @(posedge sym_mid_clk)
     sym_mid_data <= sym_in_data;
+
+  always_ff @(posedge sym_out_clk)
     sym_out_data <= sym_mid_data;
-  end
 
   always_ff @(posedge clk)
     if (rst) begin

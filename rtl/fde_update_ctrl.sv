@@ -1,6 +1,7 @@
 module fde_update_ctrl (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // slot and word events, two cycles after acceptance
   input  logic        slot_valid,
@@ -508,7 +509,16 @@ module fde_update_ctrl (
   assign pair_arrives = (pipe_valid[6] & ~pipe_bin[6][0] & ~late[6])
                         | (pipe_valid[7] & ~pipe_bin[7][0] & late[7]);
 
-  always_ff @(posedge clk)
+  logic pair_clk;
+
+  fde_clock_gate u_pair_gate (
+    .clk     (clk),
+    .enable  (rst | pair_arrives),
+    .test_en (scan_en),
+    .gclk    (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk)
     if (pair_arrives)
       pair_hold <= pair_rdata;
 
@@ -524,8 +534,20 @@ module fde_update_ctrl (
   assign ebuf_rd_en = read_request;
   assign ebuf_rd_addr = pipe_bin[3][6:1];
 
-  always_ff @(posedge clk)
-    if (pipe_valid[6] & ~pipe_bin[6][0]) begin
+  logic ebuf_arrives;
+  logic ebuf_clk;
+
+  assign ebuf_arrives = pipe_valid[6] & ~pipe_bin[6][0];
+
+  fde_clock_gate u_ebuf_gate (
+    .clk     (clk),
+    .enable  (rst | ebuf_arrives),
+    .test_en (scan_en),
+    .gclk    (ebuf_clk)
+  );
+
+  always_ff @(posedge ebuf_clk)
+    if (ebuf_arrives) begin
       ebuf_x_hold <= ebuf_x_rdata;
       ebuf_y_hold <= ebuf_y_rdata;
     end
