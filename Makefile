@@ -50,11 +50,14 @@ DONT_USE := DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL* HB* *xp33_ASAP7*
 
 .DEFAULT_GOAL := all
 
-# release 1.1 by ECO
+# changes by ECO
 # The released layout is rebuilt in a copy of the tracked files with every
 # patch of eco/ taken back, and must match the release's final DEF. The change
 # is then made by the eco_change stage on that database, not by a new placement.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# Release 1.2 is synthesized, placed and routed anew, so no patch of eco/ is
+# applied and the ECO stages are off. A later change by ECO sets the list to
+# eco/*.patch again.
+ECO_PATCHES :=
 ECO_BASE := $(BUILD_DIR)/eco_base
 ECO_BASE_BUILD := $(ECO_BASE)/$(BUILD_DIR)
 ECO_START_DIR := $(BUILD_DIR)/eco_start
@@ -68,6 +71,18 @@ PLACE_BUILD := $(ECO_BASE_BUILD)
 PLACE_DB := $(ECO_START_DB)
 PLACE_PDN := $(ECO_START_DB)
 endif
+
+# release 1.1 layout, the start of sign-off's frozen check
+# The copy is taken back to release 1.1 by a committed patch instead of by git,
+# so that a shallow checkout can build it. Its own Makefile then rebuilds release
+# 1.0 and makes the change by ECO, and its final DEF must match the release's md5.
+RELEASE_BASE := e7e6715
+RELEASE_PATCH := release/1_1.patch
+RELEASE_MD5 := release/1_1.md5
+RELEASE_PATHS := Makefile design.json rtl flow constraints tools checks eco
+RELEASE_TREE := $(BUILD_DIR)/start_1_1
+RELEASE_STAGING := $(BUILD_DIR)/start_1_1.new
+RELEASE_START := $(BUILD_DIR)/start/$(TOP).def
 
 include tools/tools.mk
 FLOW_BUILD := $(BUILD_DIR)
@@ -113,7 +128,14 @@ signoff-design:
 	signoff run signoff/$(TOP).toml --only lock,design
 
 # the project's own checks of the final netlist and layout, shared by ci and signoff
+# leakage limit at SS, 25% below release 1.1's 2.97 mW
+# Sign-off takes its leakage figure at the typical corner, so the final report's
+# figure at SS is judged here.
+LEAKAGE_SS_LIMIT_MW := 2.23
+LEAKAGE_CHECK = python3 checks/leakage.py $(1) --limit-mw $(LEAKAGE_SS_LIMIT_MW)
+
 FINAL_CHECKS = \
+	"leakage=$(call LEAKAGE_CHECK,$(BUILD_DIR)/final_report/summary.txt)" \
 	"fanout=python3 checks/fanout.py $(FINAL_DIR)/$(TOP).v" \
 	"slvt=python3 checks/vt_share.py $(FINAL_DEF)" \
 	"scan=$(MAKE) check-scan SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v" \
@@ -123,6 +145,7 @@ FINAL_CHECKS = \
 # each own check once more on a bad input, which it must reject with its own message
 SELFTESTS = \
 	"selftest=$(MAKE) check-selftest" \
+	"leakage-selftest=$(MAKE) leakage-selftest" \
 	"scan-selftest=$(MAKE) check-scan-selftest" \
 	"latency-selftest=$(MAKE) check-latency-selftest" \
 	"floorplan-selftest=$(MAKE) floorplan-check-selftest" \
@@ -130,7 +153,7 @@ SELFTESTS = \
 	"equiv-selftest=$(MAKE) equiv-selftest"
 
 # the whole sign-off, then the project's own checks of what it does not measure
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_START)
 	signoff run signoff/$(TOP).toml
 	python3 checks/run_steps.py --log-dir $(BUILD_DIR)/own-checks \
 	    "reset-x=$(MAKE) check-reset-x" \
@@ -165,6 +188,8 @@ $(ECO_START_DB): FORCE
 $(ECO_START_DIR)/$(TOP).def $(ECO_START_NETLIST) $(ECO_OLD_NETLIST): $(ECO_START_DB)
 
 # frozen items of the sign-off, with the cells of the start that the change removed
+# Only a change by ECO writes the table. Otherwise it is kept by hand.
+ifneq ($(ECO_PATCHES),)
 FROZEN_TABLE := signoff/frozen.toml
 FROZEN_CELLS := $(BUILD_DIR)/eco_change/changed_cells.txt
 
@@ -186,6 +211,37 @@ frozen: $(BUILD_DIR)/eco_change/frozen.toml
 # the committed table must be the one that this build of the change gives
 frozen-check: $(BUILD_DIR)/eco_change/frozen.toml
 	cmp $< $(FROZEN_TABLE) || { echo "frozen-check: $(FROZEN_TABLE) is not the stage's list, run make frozen"; exit 1; }
+endif
+
+# release 1.1 layout
+.PHONY: release-start release-patch
+
+release-start: $(RELEASE_START)
+
+# The patched tree is staged and synced by content, so that files which did not change keep
+# their dates for the copy's own rules. The settings that this Makefile exports are cleared,
+# since the copy must build with those of release 1.1.
+$(RELEASE_START): FORCE
+	rm -rf $(RELEASE_STAGING)
+	mkdir -p $(RELEASE_STAGING) $(RELEASE_TREE) $(@D)
+	git ls-files -z | tar -c --null -T - | tar -x -C $(RELEASE_STAGING)
+	patch -R -s -p1 -d $(RELEASE_STAGING) < $(RELEASE_PATCH)
+	rsync -rlpc --delete --exclude=/build --exclude=/.git $(RELEASE_STAGING)/ $(RELEASE_TREE)/
+	rm -rf $(RELEASE_STAGING)
+	cd $(RELEASE_TREE) && git init -q && git add -A
+	env $(addprefix -u ,$(sort $(CONFIG_SETTINGS) FLOW_DIR FLOW_SDC)) \
+	    $(MAKE) -C $(RELEASE_TREE) route THREADS=$(THREADS)
+	cd $(RELEASE_TREE)/$(BUILD_DIR)/final && md5sum -c $(CURDIR)/$(RELEASE_MD5)
+	cmp -s $(RELEASE_TREE)/$(FINAL_DEF) $@ || cp $(RELEASE_TREE)/$(FINAL_DEF) $@
+
+# The patch needs the full history, so it is written by a developer after a change
+# of the listed paths and committed with it, never by CI.
+release-patch:
+	git rev-parse -q --verify '$(RELEASE_BASE)^{commit}' > /dev/null \
+	    || { echo "release-patch: commit $(RELEASE_BASE) is not in this clone, which needs its full history"; exit 1; }
+	git diff --no-renames --no-color --no-ext-diff --src-prefix=a/ --dst-prefix=b/ $(RELEASE_BASE) -- $(RELEASE_PATHS) \
+	    > $(RELEASE_PATCH).new
+	mv $(RELEASE_PATCH).new $(RELEASE_PATCH)
 
 # equivalence with the rtl
 # A netlist of the physical flow has its scan chains stitched, so scan_en is held at 0 and
@@ -228,7 +284,7 @@ CI_DIR := $(BUILD_DIR)/ci
 CI_SIGNOFF := signoff run signoff/$(TOP).toml
 PLACED_DEF = $(PLACE_BUILD)/detail_place/detail_place.def
 
-.PHONY: ci check-selftest
+.PHONY: ci check-selftest leakage-selftest
 
 # own checks on bad inputs
 SELFTEST_DIR := $(BUILD_DIR)/selftest
@@ -253,6 +309,12 @@ check-selftest:
 	    $(MAKE) --no-print-directory check-reset-x RESET_X_RTL=$(SELFTEST_DIR)/unreset_valid/rtl \
 	    RESET_X_DIR=$(SELFTEST_DIR)/unreset_valid
 
+# the final report's summary with its SS leakage just over the limit
+leakage-selftest: $(BUILD_DIR)/final_report/summary.txt
+	python3 tests/faults/leakage_over.py $< $(SELFTEST_DIR)/leakage_over/summary.txt --limit-mw $(LEAKAGE_SS_LIMIT_MW)
+	$(call EXPECT_FAILURE,leakage) --expect '^leakage_ss_mw 2\.24  limit 2\.23$$' --expect '^LEAKAGE FAIL$$' \
+	    $(call LEAKAGE_CHECK,$(SELFTEST_DIR)/leakage_over/summary.txt)
+
 # The placed stage is judged on setup only. Its clocks are ideal, so hold there reads the
 # SRAM inputs and ports without the tree's latency; hold is judged once the tree exists.
 ci:
@@ -273,6 +335,39 @@ ci:
 	    "layout=$(CI_SIGNOFF) --only placement,macros,grid,routing --out $(CI_DIR)/signoff-layout" \
 	    "equiv-final=$(MAKE) equiv EQUIV_NETLIST=$(FINAL_DIR)/$(TOP).v" \
 	    $(FINAL_CHECKS)
+
+# power breakdown
+# POWER_RUN is a sign-off folder whose power check ran on the final layout. The
+# load shares come from the workload run on the RTL, with the flops of the
+# synthesized netlist as the registers.
+POWER_RUN ?= build/signoff/$(TOP)
+POWER_DIR := $(BUILD_DIR)/power
+POWER_SOURCES = tb/cells/icg_model.v $(MACRO_MODELS) $(RTL_FILES) $(BENCH_FILES)
+
+.PHONY: power-breakdown power-leakage power-loads
+
+power-breakdown:
+	mkdir -p $(POWER_DIR)
+	python3 power/breakdown.py $(POWER_RUN)/power/instances.tsv --report $(POWER_RUN)/report.json \
+	    -o $(POWER_DIR)/breakdown.rst
+
+power-leakage: $(FINAL_DIR)/$(TOP).odb
+	mkdir -p $(POWER_DIR)
+	for corner in ss ff; do \
+	    LEAKAGE_CORNER=$$corner LEAKAGE_INPUT=$< LEAKAGE_OUT=$(POWER_DIR)/leakage_$${corner}_instances.tsv \
+	    $(PNR) power/leakage.tcl > $(POWER_DIR)/leakage_$$corner.log 2>&1 \
+	    || { tail -n 20 $(POWER_DIR)/leakage_$$corner.log; exit 1; }; \
+	done
+	python3 power/leakage.py $(POWER_DIR)/leakage_ss_instances.tsv $(POWER_DIR)/leakage_ff_instances.tsv \
+	    --summary $(BUILD_DIR)/final_report/summary.txt --out-dir $(POWER_DIR)
+
+power-loads: $(SYNTH_NETLIST)
+	mkdir -p $(POWER_DIR)
+	$(call simulate_dump,fde_tb,$(POWER_SOURCES),$(POWER_DIR)/workload.log,$(POWER_DIR)/workload.vcd,+test=workload)
+	python3 power/load_share.py --netlist $(SYNTH_NETLIST) --dump $(POWER_DIR)/workload.vcd \
+	    $(if $(wildcard $(POWER_RUN)/power/instances.tsv),--power $(POWER_RUN)/power/instances.tsv) \
+	    -o $(POWER_DIR)/load_share.tsv
+	rm $(POWER_DIR)/workload.vcd
 
 # netlist simulation
 GATE_DIR ?= $(BUILD_DIR)/gate

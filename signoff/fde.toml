@@ -1,5 +1,5 @@
-# the power sources are the feed points of the modem's power lines, written by make feed;
-# the frozen items of the change by ECO are written by make frozen
+# the power sources are the feed points of the modem's power lines, written by make feed
+# the frozen items keep what the modem top has integrated of release 1.1 (make release-start)
 include = ["signoff/fde.limits.toml", "signoff/feed.toml", "signoff/frozen.toml"]
 design = "design.json"
 
@@ -47,3 +47,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the 16 chains are stitched by location after global placement"
+
+# release 1.2 power on the workload, 10% below release 1.1's 145.4 mW
+[[goal]]
+figure = "power_mw"
+max = 130.9
