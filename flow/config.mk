@@ -1,11 +1,11 @@
 # design and kit
 export DESIGN_NAME      ?= fde
 export PLATFORM_DIR     ?= $(FLOW_HOME)/platforms/asap7
-export FLOW_VT          ?= L SL
+export FLOW_VT          ?= L SL R
 export FLOW_THREADS     ?= 4
 # repair may not use the xp and x1p sizes: with them it moved more cells to
 # SLVT (27.7% of cells against 18.6%) and gained no slack.
-export FLOW_DONT_USE    ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* DHL* DLL* HB* ICG*
+export FLOW_DONT_USE    ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDFL* DHL* DLL* HB* ICG* *_ASAP7_75t_R
 export SITE             ?= asap7sc7p5t
 
 # floorplan
@@ -80,6 +80,15 @@ export HOLD_MARGIN      ?= 8
 export ROUTE_THREADS    ?= 8
 # fill cells of each Vt, so that every gap matches the implant of its neighbours
 export FILL_CELLS       ?= DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+
+# threshold recovery
+# On the routed layout, every cell off the clock tree takes the next slower
+# threshold, SLVT to LVT and then LVT to RVT, where the setup slack at its
+# outputs and at its drivers' outputs stays above RECOVER_SETUP_MARGIN (ps),
+# and a register's hold slack above RECOVER_HOLD_MARGIN. RVT serves only here.
+export RECOVER_STEPS    ?= SL L L R
+export RECOVER_SETUP_MARGIN ?= 10
+export RECOVER_HOLD_MARGIN ?= 8
 
 # eco
 # Slew and load are repaired to 10% inside their limits and setup to the margin

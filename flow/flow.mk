@@ -13,13 +13,14 @@ KLAYOUT       ?= klayout
 export FLOW_DIR FLOW_SDC
 
 FLOW_STAGES   := floorplan pins macros tapcells pdn scan_swap global_place scan_stitch detail_place \
-                 cts groute fill droute eco
-TREE_STAGES   := groute fill droute eco eco_change final final_report
+                 cts groute fill droute recover eco
+TREE_STAGES   := groute fill droute recover eco eco_change final final_report
 CONFIG_SETTINGS := $(shell sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' $(FLOW_DIR)/config.mk)
 
 # the eco settings stamp the eco and eco_change stages alone, so that a change of them reruns nothing before them
-FLOW_SETTINGS := $(filter-out ECO_%,$(CONFIG_SETTINGS))
+FLOW_SETTINGS := $(filter-out ECO_% RECOVER_%,$(CONFIG_SETTINGS))
 eco_settings  := $(filter ECO_%,$(CONFIG_SETTINGS))
+recover_settings := $(filter RECOVER_%,$(CONFIG_SETTINGS))
 eco_files     := $(ECO_EDITS)
 
 # placed results, which a change by ECO takes from the layout that it starts from
@@ -42,7 +43,8 @@ cts_input          := $(FLOW_BUILD)/detail_place/detail_place.odb
 groute_input       := $(FLOW_BUILD)/cts/cts.odb
 fill_input         := $(FLOW_BUILD)/groute/groute.odb
 droute_input       := $(FLOW_BUILD)/fill/fill.odb
-eco_input          := $(FLOW_BUILD)/droute/droute.odb
+recover_input      := $(FLOW_BUILD)/droute/droute.odb
+eco_input          := $(FLOW_BUILD)/recover/recover.odb
 final_input        := $(if $(ECO_START_DB),$(FLOW_BUILD)/eco_change/eco_change.odb,$(FLOW_BUILD)/eco/eco.odb)
 final_report_input := $(FLOW_BUILD)/final/$(DESIGN_NAME).odb
 final_report_sdc   := $(SHIFT_SDC)

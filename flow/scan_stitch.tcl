@@ -3,13 +3,14 @@ source $::env(FLOW_DIR)/load.tcl
 set db [ord::get_db]
 set dbu [$block getDefUnits]
 
-# scan flops where global placement left them
+# scan flops where global placement left them, with the clock net of each
 set flops [open $stage_dir/scan_flops.tsv w]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
     set box [$inst getBBox]
-    puts $flops [format "%s\t%.3f\t%.3f" [$inst getName] \
-        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    puts $flops [format "%s\t%.3f\t%.3f\t%s" [$inst getName] \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [[[$inst findITerm CLK] getNet] getName]]
 }
 close $flops
 
