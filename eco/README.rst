@@ -8,6 +8,14 @@ testbench and documents of the project always describe the latest release,
 and each change is also kept here as a patch of the RTL, so that the layout
 that a change starts from can be rebuilt.
 
+Release 1.2 changes no function. It adds clock gates and is synthesized,
+placed and routed anew on the same floorplan, pins and power grid, so the
+Makefile sets ``ECO_PATCHES`` empty and the ECO stages below build nothing
+in the current tree. They run in the copy of release 1.1 that ``make
+release-start`` builds as the start of the frozen check (``release/``), and
+serve the next change by ECO when ``ECO_PATCHES`` names ``eco/*.patch``
+again.
+
 .. list-table::
    :header-rows: 1
 
@@ -161,7 +169,8 @@ hold uncertainty (``runs/eco_stage.rst``).
 Sign-off
 --------
 
-``make frozen`` writes ``signoff/frozen.toml`` from ``changed_cells.txt``.
+For a change by ECO, ``make frozen`` writes ``signoff/frozen.toml`` from
+``changed_cells.txt``.
 It is committed and included by ``signoff/fde.toml``, and ``make signoff``
 fails its own check ``frozen-list`` when the committed table is not the one
 that the build gives. The table keeps the ports, clock tree, pins, pin order,
