@@ -30,6 +30,10 @@ export MACRO_EAST_UNITS ?= u_update_x u_update_y u_update_ctrl u_sym_fifo
 export MACRO_HALO       ?= 2.16
 export MACRO_PIN_CHANNEL ?= 3.24
 export MACRO_COLUMN_GAP ?= 8.64
+# The history column is frozen where the unit areas of release 1.0 put it. The
+# clock gates of release 1.2 moved those areas by a site, which moved the
+# macros and two via stacks of the M8 and M9 grid.
+export MACRO_COLUMN_LEFT ?= 52.272
 
 # tapcells
 export TAP_CELL         ?= TAPCELL_ASAP7_75t_L
@@ -68,6 +72,12 @@ export CLOCK_ROUTING_LAYERS ?= M4-M7
 export CTS_ROOT_BUFFER  ?= BUFx16f_ASAP7_75t_L
 export CTS_BUFFERS      ?= BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export CTS_MAX_SKEW     ?= 25
+# Leaf clusters of up to 40 sinks and 80 um. With the builder's own clusters
+# the branches of the ungated registers took 374 buffers and 5.6 mW of the
+# tree's 8.5 mW on the workload; with these, the tree has 85 buffers fewer at
+# the same latency.
+export CTS_CLUSTER_SIZE ?= 40
+export CTS_CLUSTER_DIAMETER ?= 80
 export CTS_MACRO_CLOCK_PINS ?= clk rclk wclk
 export CTS_MACRO_GATE   ?= ICGx5_ASAP7_75t_L
 export CTS_MACRO_BUFFER ?= BUFx12f_ASAP7_75t_L

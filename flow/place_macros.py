@@ -142,7 +142,8 @@ def main():
         row[1].face("east")
     group_width = math.ceil((sum(m.width for m in rows[0]) + BACK_GAP) / SITE) * SITE
 
-    # column position from the unit areas, so that both halves fill alike
+    # column position from the unit areas, so that both halves fill alike,
+    # unless the floorplan is frozen with a column position of its own
     west_area = sum(areas.get(unit, 0.0) for unit in west_units)
     east_area = sum(areas.get(unit, 0.0) for unit in east_units)
     common_area = sum(areas.values()) - west_area - east_area
@@ -155,6 +156,8 @@ def main():
     west_rows = total_rows * west_load / (west_load + east_load)
     centre_x = core_llx + half + west_rows / height
     column_left = snap(centre_x - group_width / 2, core_llx, SITE)
+    if os.environ.get("MACRO_COLUMN_LEFT"):
+        column_left = snap(env("MACRO_COLUMN_LEFT"), core_llx, SITE)
     centre_x = column_left + group_width / 2
 
     # history group at the centre
