@@ -72,12 +72,11 @@ export CLOCK_ROUTING_LAYERS ?= M4-M7
 export CTS_ROOT_BUFFER  ?= BUFx16f_ASAP7_75t_L
 export CTS_BUFFERS      ?= BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export CTS_MAX_SKEW     ?= 25
-# Leaf clusters of up to 40 sinks and 80 um. With the builder's own clusters
-# the branches of the ungated registers took 374 buffers and 5.6 mW of the
-# tree's 8.5 mW on the workload; with these, the tree has 85 buffers fewer at
-# the same latency.
+# Leaf clusters of up to 40 sinks. With the builder's own clusters the
+# branches of the ungated registers took 374 buffers and 5.6 mW of the tree's
+# 8.5 mW on the workload; on the placement of release 1.2 the tree has 688
+# buffers with these against 900 with its own.
 export CTS_CLUSTER_SIZE ?= 40
-export CTS_CLUSTER_DIAMETER ?= 80
 export CTS_MACRO_CLOCK_PINS ?= clk rclk wclk
 export CTS_MACRO_GATE   ?= ICGx5_ASAP7_75t_L
 export CTS_MACRO_BUFFER ?= BUFx12f_ASAP7_75t_L

@@ -30,7 +30,7 @@ puts "cts: [llength $macro_gates] macro clock gates taken off"
 
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
     -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none \
-    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
 
 # timing against the built tree
 set ::clock_tree_built 1

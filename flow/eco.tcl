@@ -19,7 +19,6 @@ proc check_routed {tag} {
         -digits 1 > $stage_dir/setup_${tag}_ss.rpt
     report_checks -path_delay min -scenes ff -group_path_count 20 -fields {fanout capacitance slew} \
         -digits 1 > $stage_dir/hold_${tag}_ff.rpt
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/limits_${tag}.rpt
     set figures [dict create \
         setup_wns_ps [sta::format_time [sta::worst_slack_cmd max] 1] \
         setup_tns_ps [sta::format_time [sta::total_negative_slack_cmd max] 1] \
@@ -27,10 +26,15 @@ proc check_routed {tag} {
         hold_wns_ps [sta::format_time [sta::worst_slack_cmd min] 1] \
         hold_tns_ps [sta::format_time [sta::total_negative_slack_cmd min] 1] \
         hold_failing [sta::endpoint_violation_count min] \
-        hold_under_margin [hold_ends_under $::env(ECO_HOLD_MARGIN)] \
-        slew_failing [sta::max_slew_violation_count] \
-        capacitance_failing [sta::max_capacitance_violation_count] \
-        fanout_failing [sta::max_fanout_violation_count]]
+        hold_under_margin [hold_ends_under $::env(ECO_HOLD_MARGIN)]]
+
+    # the limits hold on the scan_en tree too, which the SDC holds at 0
+    unset_case_analysis [get_ports scan_en]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/limits_${tag}.rpt
+    dict set figures slew_failing [sta::max_slew_violation_count]
+    dict set figures capacitance_failing [sta::max_capacitance_violation_count]
+    dict set figures fanout_failing [sta::max_fanout_violation_count]
+    set_case_analysis 0 [get_ports scan_en]
     puts "eco: $tag $figures"
     return $figures
 }
@@ -91,7 +95,9 @@ if {$edits} {
 }
 if {$edits || [dict get $before slew_failing] + [dict get $before capacitance_failing]
         + [dict get $before fanout_failing] > 0} {
+    unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+    set_case_analysis 0 [get_ports scan_en]
 }
 if {$edits || [dict get $before setup_failing] > 0} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_remap -skip_cell_moves -skip_last_gasp
