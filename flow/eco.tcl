@@ -55,7 +55,12 @@ proc write_summary {lines} {
     close $summary
 }
 
+# The port budgets count from the mean clock arrival, which the SDC reads off
+# the timer. Read on the wire estimate, it put a port register's hold 2 ps
+# above sign-off's, so the SDC is read again on the extracted wires.
 extract_parasitics -ext_model_file $rules -for_timing
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 set before [check_routed before]
 set summary_lines {}
 dict for {key value} $before { lappend summary_lines "before_$key $value" }
@@ -170,6 +175,8 @@ set markers [route_changed_nets]
 save_stage eco
 
 extract_parasitics -ext_model_file $rules -for_timing
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 set after [check_routed after]
 dict for {key value} $after { lappend summary_lines "after_$key $value" }
 lappend summary_lines "cells_added $added" "cells_resized $resized" "cells_moved $moved" \
