@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Runs named steps in order, logs each, and ends with 'N passed, N failed'."""
+"""Runs named steps in order, logs each, and ends with 'N passed, N failed'.
+
+A failing step whose name is a row of the pending list is an open item, not a
+failure; a listed step that passes is a failure, since its row must go.
+"""
 
 import argparse
 import subprocess
@@ -13,13 +17,20 @@ def main():
     parser.add_argument("--log-dir", required=True)
     parser.add_argument("--stop-after", default="",
                         help="comma-separated steps whose failure ends the run, because later steps need their result")
+    parser.add_argument("--pending", help="pending list: a row's first word names an open item")
     parser.add_argument("steps", nargs="+", help="NAME=COMMAND")
     args = parser.parse_args()
+
+    listed = set()
+    if args.pending:
+        for line in open(args.pending):
+            if line.strip() and not line.startswith("#"):
+                listed.add(line.split()[0])
 
     log_dir = Path(args.log_dir)
     log_dir.mkdir(parents=True, exist_ok=True)
     blocking = set(filter(None, args.stop_after.split(",")))
-    passed, failed, skipped = [], [], []
+    passed, failed, skipped, open_items = [], [], [], []
     for index, step in enumerate(args.steps):
         name, _, command = step.partition("=")
         if not command:
@@ -30,20 +41,36 @@ def main():
         with open(log, "w") as handle:
             result = subprocess.run(command, shell=True, stdout=handle, stderr=subprocess.STDOUT)
         seconds = time.time() - start
-        verdict = "pass" if result.returncode == 0 else "FAIL"
+        if result.returncode == 0 and name in listed:
+            verdict = "FAIL"
+        elif result.returncode == 0:
+            verdict = "pass"
+        else:
+            verdict = "OPEN" if name in listed else "FAIL"
         print(f"{verdict:4s}  {name:24s} {seconds:7.0f} s  {log}", flush=True)
-        if result.returncode == 0:
+        if verdict == "pass":
             passed.append(name)
             continue
-        failed.append(name)
+        if result.returncode == 0:
+            print(f"{name} passes but is listed in {args.pending}: remove its row", flush=True)
+            failed.append(name)
+            continue
         print("".join(open(log).readlines()[-25:]), flush=True)
+        if verdict == "OPEN":
+            open_items.append(name)
+        else:
+            failed.append(name)
         if name in blocking:
             skipped = [s.partition("=")[0] for s in args.steps[index + 1:]]
+            stopped_by = name
             break
 
     for name in skipped:
-        print(f"not run: {name} (needs {failed[-1]})")
-    print(f"{len(passed)} passed, {len(failed) + len(skipped)} failed")
+        print(f"not run: {name} (needs {stopped_by})")
+    summary = f"{len(passed)} passed, {len(failed) + len(skipped)} failed"
+    if open_items:
+        summary += f", {len(open_items)} open and listed ({', '.join(open_items)})"
+    print(summary)
     return 0 if not failed and not skipped else 1
 
 
