@@ -33,6 +33,13 @@ LIBS_SLVT_SS := \
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz
+# RVT cells come only from the recover stage, so synthesis does not read them
+LIBS_RVT_SS := \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz
 MACRO_LIBS := $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACROS)))
 
 # synthesis
@@ -255,7 +262,7 @@ EQUIV_SCAN ?= $(if $(filter $(SYNTH_NETLIST),$(EQUIV_NETLIST)),no,yes)
 EQUIV_DROP_OUTPUTS = $(if $(filter yes,$(EQUIV_SCAN)),scan_out)
 EQUIV_CONSTANTS = $(if $(filter yes,$(EQUIV_SCAN)),scan_en=0)
 EQUIV_DIR = $(BUILD_DIR)/equiv/$(notdir $(patsubst %/,%,$(dir $(EQUIV_NETLIST))))
-EQUIV_LIBS := $(LIBS_LVT_SS) $(LIBS_SLVT_SS) $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib $(MACRO_LIBS)
+EQUIV_LIBS := $(LIBS_LVT_SS) $(LIBS_SLVT_SS) $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib $(LIBS_RVT_SS) $(MACRO_LIBS)
 EQUIV_HINTS := $(SYNTH_DIR)/equiv
 
 # A layout made by ECO keeps the gates of the start's synthesis, so no stage of the
