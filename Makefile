@@ -163,7 +163,7 @@ SELFTESTS = \
 	"equiv-selftest=$(MAKE) equiv-selftest"
 
 # the whole sign-off, then the project's own checks of what it does not measure
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(RELEASE_START)
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(BUILD_DIR)/final_report/summary.txt $(RELEASE_START)
 	signoff run signoff/$(TOP).toml
 	python3 checks/run_steps.py --log-dir $(BUILD_DIR)/own-checks --pending $(PENDING) \
 	    "reset-x=$(MAKE) check-reset-x" \
