@@ -102,11 +102,12 @@ export RECOVER_HOLD_MARGIN ?= 8
 # eco
 # Slew and load are repaired to 10% inside their limits and setup to the margin
 # of the clock tree stage. Hold is mended on the extracted wires wherever it is
-# under ECO_HOLD_MARGIN. Sign-off's own extraction has read hold within 0.5 ps
-# of the stage's, so about 5 ps stay at FF for a top. ECO_EDITS names a script
-# of netlist edits.
+# under ECO_HOLD_MARGIN, 1.5 ps above the 5.5 ps that the top is promised: the
+# budgets of the input ports count from a mean-arrival register that the
+# stage and sign-off pick apart, and sign-off read an input port's hold 1.4 ps
+# below the stage. ECO_EDITS names a script of netlist edits.
 export ECO_SLEW_MARGIN  ?= 10
-export ECO_HOLD_MARGIN  ?= 5.5
+export ECO_HOLD_MARGIN  ?= 7.0
 export ECO_CAP_MARGIN   ?= 10
 export ECO_EDITS        ?=
 # cells and nets that a functional change adds are named after the unit that it changes
