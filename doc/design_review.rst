@@ -8,7 +8,8 @@ specification took and the bench run or flow run that covers it. A second
 round of cases (S1 to S5) was found later by reading the plan against the
 requirements, and is handled the same way. Cases T1 to T6 concern the
 stale-wait fault of release 1.0 and the work plan of release 1.1 that fixes
-it.
+it. Cases P1 to P5 concern the work plan of release 1.2, which lowers the
+power on the workload and the leakage at SS.
 
 .. list-table::
    :header-rows: 1
@@ -261,6 +262,68 @@ it.
      - sign-off check ``frozen`` on release 1.1: placement, clock tree, pins,
        outline and M8 to M9 unchanged, 14 removed gates excepted (Stale wait
        record)
+   * - P1
+     - Sign-off's leakage figure is taken at the typical corner of its power
+       check. A goal of 2.23 mW on it would hold the typical leakage (1.55 mW
+       at release 1.1) to a target set for SS, and pass before any change.
+       Moving the power check to SS would move the workload power and the
+       static drop too.
+     - high
+     - The workload power is a sign-off goal (at most 130.9 mW). The leakage
+       at SS is read from the final report of the flow and judged by an own
+       check of ``make signoff`` (``checks/leakage.py``, at most 2.23 mW),
+       which its selftest shows failing on a summary just over the limit.
+     - ``make signoff``: own checks ``leakage`` and ``leakage-selftest``
+       (Release 1.2 record)
+   * - P2
+     - The workload power also rests on the bench entry of ``design.json``
+       and on the power settings of the sign-off configuration, which the
+       lock does not cover. A change there moves the figure with the design
+       unchanged.
+     - medium
+     - The bench, its vectors, the workload run, its plusargs and the power
+       settings stay as at release 1.1. The workload's length, its energy
+       and the digest of its vectors are recorded before and after.
+     - power record, workload table
+   * - P3
+     - The frozen start was the rebuilt release 1.0, and the ECO stage served
+       only that rebuild. Release 1.1's layout could not be rebuilt as a
+       start, and a new edit in the ECO stage would have broken the 1.0
+       md5.
+     - high
+     - Release 1.2 is placed and routed anew, with the ECO stage off. ``make
+       release-start`` rebuilds release 1.1 from the tracked files with
+       ``release/1_1.patch`` taken back: the copy rebuilds release 1.0
+       (md5 ``5614c6c8``), makes the 1.1 change by ECO and must end on md5
+       ``1ccbcd69``. That DEF is the start of the frozen check.
+     - ``make signoff`` from a shallow checkout, both md5 checks and
+       ``frozen`` judged (Release 1.2 record)
+   * - P4
+     - New clock gates and a new tree move the insertion delay that the top
+       balances against (128.2 and 254.6 ps at SS) and the mean clock
+       arrival at the port registers, from which the port budgets count. A
+       new placement also restitches the scan chains.
+     - medium
+     - The insertion delays at SS and FF and the mean port-register arrival
+       are compared with release 1.1 (at most 10 ps apart, or the move is
+       stated for the top). The views and the chain table are rebuilt, and
+       the integration notes state what changed.
+     - ``make views views-check``, integration notes (Release 1.2): the
+       insertion delays moved by less than 5 ps, the mean port-register
+       arrival by 15.9 ps at SS, stated there as a change for the top
+   * - P5
+     - Zero hold slack and a 3% drop are the limits, but the specification
+       keeps 5.5 ps of hold at FF and 0.6% of the drop for the top. A
+       recovery at +0.5 ps of hold or 2.7% of drop would pass the plan as
+       first written.
+     - medium
+     - Hold at FF stays at least 5.5 ps at every end in both modes and the
+       drop at most 2.4% a rail. The new clock gates are open during reset
+       and in shift, as the existing ones are.
+     - sign-off ``slack`` and ``ir``, threshold recovery stage
+       (``RECOVER_HOLD_MARGIN``), eco stage (``ECO_HOLD_MARGIN`` 7.0 ps, since
+       sign-off read an input port's hold 1.4 ps below the stage), power
+       record
 
 Tags, ages and counts
 ---------------------

@@ -67,6 +67,65 @@ connections, its power feed and its clock balance.
      - the same values; the register named as the reference of the mean
        clock arrival is another one with that arrival
 
+Release 1.2
+-----------
+
+Release 1.2 changes no function and no port. It adds clock gates and moves
+cells to slower thresholds to lower the power on the workload and the
+leakage, and is placed and routed anew on the floorplan, pins and power grid
+of release 1.1. The top keeps its placement of the block, its pin connections
+and its power feed, and takes new views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - against release 1.1
+   * - ``fde.lef``
+     - the same pins and the same M9 straps; the obstructions add the RVT
+       implant layers (``RVTN``, ``RVTP``) over the whole block, since the
+       block now holds RVT cells
+   * - ``fde.gds``, ``fde.v``, SPEF
+     - a new placement and routing; outline, pins, pin order and the M8 and
+       M9 grid unchanged, as sign-off's frozen check judged
+   * - ``fde_ss.lib``, ``fde_ff.lib``
+     - the same pins and arcs; area 15,030.8 against 15,191.4 um2; the
+       insertion delays below; port timing from the new layout
+   * - ``fde_chains.tsv``
+     - new chains: 14,804 flops (two more than release 1.1, from the new
+       synthesis) in 12 chains of 925 and 4 of 926, each ordered so that the
+       flops behind one clock gate follow each other, with new first and
+       last flops
+   * - ``fde.sdc``, ``fde_shift.sdc``
+     - the same budgets, from the new mean clock arrival
+
+.. list-table:: Clock, against release 1.1 (ps, for a clock edge without slew at the pin)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - insertion delay at SS, early and late
+     - 128.2, 254.6
+     - 124.0, 256.8
+   * - insertion delay at FF, early and late
+     - 77.5, 158.8
+     - 74.6, 160.6
+   * - mean arrival at the port registers, SS and FF (sign-off)
+     - 266.4, 162.9
+     - 250.5, 157.0
+
+The insertion delays moved by less than 5 ps, so a top balanced against
+release 1.1 keeps its clock balance within that. The mean arrival at the port
+registers came 15.9 ps earlier at SS and 5.9 ps earlier at FF. The tree was
+built anew, with leaf clusters of at most 40 sinks and 113 clock gates
+against 18, and the leaves of the port registers now lie higher in it. This
+is a change for the top: the port budgets of ``fde.sdc`` count from that
+arrival, so the timing of the transform-stream and symbol ports must be taken
+from the release 1.2 views, whose budgets lie 15.9 ps earlier at SS than
+release 1.1's in the time of the block's clock pin. The power on the workload fell from 145.4 to
+130.4 mW and the leakage at SS from 2.97 to 2.15 mW (Power).
+
 Configuration
 -------------
 
@@ -167,8 +226,8 @@ drops add:
      - 0.6% (4.2 mV)
      - not measured here
 
-The measured figures come from the whole sign-off of commit a24d89e on the
-workload. The block's worst points are the supply pins of the two
+The measured figures come from the whole sign-off of release 1.2 on the
+workload (release 1.1: 2.25% and 1.52%). The block's worst points are the supply pins of the two
 error-buffer SRAMs (``u_ebuf_x``, ``u_ebuf_y``), each taken at 4 mW. No
 standard cell drops more than 1.06% (7.4 mV, VSS). The feed cannot be
 thinned: with the lines at twice the pitch the drop reached 3.01% (VSS), and
@@ -185,11 +244,11 @@ bumps or wider Pad trunks over the block.
    * - figure
      - value
    * - power on the workload, TT
-     - 145.4 mW (estimate)
+     - 130.4 mW (estimate; release 1.1: 145.4)
    * - leakage, SS
-     - 2.97 mW (estimate)
+     - 2.15 mW (estimate; release 1.1: 2.97)
    * - leakage, FF
-     - 1.44 mW (estimate)
+     - 1.36 mW (estimate; release 1.1: 1.44)
    * - each SRAM, for the drop
      - 4 mW
 
@@ -211,15 +270,15 @@ delay that the timing models give, which the table repeats.
      - FF
    * - insertion delay, early (SRAM clock pins) and late (latest register),
        for a clock edge without slew
-     - 128.2 and 254.6 ps
-     - 77.5 and 158.8 ps
+     - 124.0 and 256.8 ps (release 1.1: 128.2 and 254.6)
+     - 74.6 and 160.6 ps (release 1.1: 77.5 and 158.8)
    * - mean arrival at the port registers, as sign-off reads it (derated,
        with a BUFx2 driving the pin)
-     - 266.4 ps
-     - 162.9 ps
-   * - skew over the 521 port registers
-     - 8.1 ps
-     - 5.5 ps
+     - 250.5 ps
+     - 157.0 ps
+   * - skew over the port registers
+     - 11.2 ps
+     - sign-off reads it at SS
 
 At the pin the clock must meet:
 
@@ -387,8 +446,8 @@ Each model is read back alone as the top reads it, with ``fde.lef``, a clock on
 inputs, arrivals at the outputs and insertion delay are compared with the
 block's own timing at the same corner, from its own parasitics. Every
 difference must stay within 5 ps. The insertion delay is compared without
-derates on both sides. On the layout of commit a24d89e the worst
-differences (model less block) were:
+derates on both sides. On the layout of release 1.2 the worst differences
+(model less block) were:
 
 .. list-table::
    :header-rows: 1
@@ -397,23 +456,30 @@ differences (model less block) were:
      - SS (ps)
      - FF (ps)
    * - input setup (required time)
-     - -4.41 (``td_valid``, fall)
-     - -1.88 (``eq_ready``, fall)
+     - -28.69 (``td_valid``, rise)
+     - -13.97 (``td_valid``, rise)
    * - input hold (required time)
      - +0.01
      - +0.01
    * - clock to output, late
-     - -1.66 (``err_y_i[2]``, fall)
-     - -0.71 (``err_y_i[2]``, rise)
+     - -1.50 (``err_y_i[4]``, fall)
+     - -0.58 (``sym_x_i[5]``, fall)
    * - clock to output, early
-     - -2.94 (``td_ready``, rise)
-     - -1.99 (``td_ready``, rise)
+     - -1.56 (``eq_valid``, rise)
+     - -0.82 (``eq_valid``, rise)
    * - insertion delay of ``clk``
      - 0.00
      - 0.00
 
 A negative setup difference means that the model asks the input to arrive
-earlier than the block needs. The insertion delays, for a clock edge
+earlier than the block needs. The setup of ``td_valid`` misses the 5 ps, and
+the check fails on it (release 1.1: -4.41 ps at SS). Every data input agrees
+within 0.01 ps. Only the valid and ready inputs that reach several registers
+through logic differ: ``td_valid`` by 28.7 ps, ``eq_ready`` by 3.0 ps and
+``bin_valid`` by 0.2 ps at SS. The models are the stricter side there, so a
+top that times ``td_valid`` with them leaves it 29 ps less than the block
+could take. The cause was not found, and the miss is listed in
+``tb/pending``. The insertion delays, for a clock edge
 without slew at the pin, are:
 
 .. list-table::
@@ -423,11 +489,11 @@ without slew at the pin, are:
      - rise, early and late (ps)
      - fall, early and late (ps)
    * - SS
-     - 128.2, 254.6
-     - 125.4, 265.5
+     - 124.0, 256.8
+     - 121.2, 265.7
    * - FF
-     - 77.5, 158.8
-     - 78.3, 166.2
+     - 74.6, 160.6
+     - 75.0, 168.2
 
 The early delay ends at the SRAM clock pins, which are clocked ahead of the
 registers, and the late one at the latest register.
@@ -438,7 +504,7 @@ figure that passes through an SRAM is an estimate. Every port has a register
 of its own, so no port arc passes through an SRAM; whether any port arc does
 was not traced on this layout. The early insertion delay ends at an SRAM's
 clock pin but counts only the tree's buffers and wires. The models'
-minimum period of ``clk`` (667.0 ps at SS, 378.2 ps at FF) counts the paths
+minimum period of ``clk`` (667.0 ps at SS, 390.4 ps at FF) counts the paths
 into and out of the SRAMs and is an estimate.
 
 Scan chains
@@ -459,7 +525,7 @@ output, so a chain inverts once per flop and once per inverter on its links.
    * - ``scan_in``, ``scan_out``
      - ports of the chain
    * - ``length``
-     - flops in the chain (925, or 926 for chains 7 and 15)
+     - flops in the chain (925, or 926 for four chains)
    * - ``first_flop``, ``last_flop``
      - instances next to ``scan_in`` and to ``scan_out``
    * - ``inversions``

@@ -152,3 +152,48 @@ estimates.
      - 0
      - 0
      - 12,256 cells, 3,036 macros
+   * - `power recovery, layout 1: clock gates <power_recovery.rst>`_
+     - df8121a (RTL) with the flow of release 1.1
+     - GDS, sign-off power and drop
+     - +18.6 (flow)
+     - 0
+     - +6.0 (flow)
+     - 0
+     - 0
+     - 12,529 cells
+   * - `power recovery, layout 2: threshold recovery <power_recovery.rst>`_
+     - df8121a and working tree
+     - GDS, sign-off power, drop and slack
+     - +13.4
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 12,326 cells
+   * - `power recovery, layouts 3 to 5 <power_recovery.rst>`_
+     - 77fde5d and working tree
+     - GDS, sign-off power; layout 5 whole sign-off
+     - +6.2 to +10.4 (flow)
+     - 0
+     - +6.4 to +6.8 (flow)
+     - 0
+     - 0
+     - 12,106 to 12,391 cells
+   * - `power recovery, frozen grid, tree clusters, scan_en and port paths <power_recovery.rst>`_
+     - 25c15ca to 82125ee and working tree
+     - GDS, whole sign-off
+     - +9.7
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 12,095 cells, 3,036 macros
+   * - `release 1.2 <release_1_2.rst>`_
+     - 59ba6b9, new checkout
+     - GDS, whole sign-off with the release 1.1 start, release bars, own checks, CI
+     - +9.7
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 12,096 cells, 3,036 macros
