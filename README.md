@@ -20,9 +20,11 @@ drop) are estimates.
 Targets and results
 -------------------
 
-All figures come from the whole sign-off and the project's own checks of
-release 1.2 ([runs/release_1_2.rst](runs/release_1_2.rst)); release 1.1's are
-in [runs/release_1_1.rst](runs/release_1_1.rst).
+All figures come from `make signoff` (the whole sign-off and the project's
+own checks) of release 1.2, commit 59ba6b9, run from a new checkout
+([runs/release_1_2.rst](runs/release_1_2.rst)); release 1.1's are in
+[runs/release_1_1.rst](runs/release_1_1.rst). The layout picture is drawn
+from that run's final DEF.
 
 | target | limit | measured | checked by |
 |---|---|---|---|
