@@ -22,24 +22,14 @@ SDC_HELPER_DIR := /opt/signoff
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-LIBS_LVT_SS := \
-	$(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
-	$(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz
-LIBS_SLVT_SS := \
-	$(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz
+# the kit's SS libraries of one threshold, sequential cells first
+ss_libs = $(strip $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
+	$(foreach group,INVBUF_$(1)_SS_nldm_220122 SIMPLE_$(1)_SS_nldm_211120 AO_$(1)_SS_nldm_211120 OA_$(1)_SS_nldm_211120,\
+	    $(LIB_DIR)/asap7sc7p5t_$(group).lib.gz))
+LIBS_LVT_SS := $(call ss_libs,LVT)
+LIBS_SLVT_SS := $(filter-out %_SEQ_SLVT_SS_nldm_220123.lib,$(call ss_libs,SLVT))
 # RVT cells come only from the recover stage, so synthesis does not read them
-LIBS_RVT_SS := \
-	$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
-	$(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz
+LIBS_RVT_SS := $(call ss_libs,RVT)
 MACRO_LIBS := $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(MACROS)))
 
 # synthesis

@@ -41,25 +41,22 @@ def main():
         with open(log, "w") as handle:
             result = subprocess.run(command, shell=True, stdout=handle, stderr=subprocess.STDOUT)
         seconds = time.time() - start
-        if result.returncode == 0 and name in listed:
-            verdict = "FAIL"
-        elif result.returncode == 0:
-            verdict = "pass"
+        ran_clean = result.returncode == 0
+        if ran_clean:
+            verdict = "FAIL" if name in listed else "pass"
         else:
             verdict = "OPEN" if name in listed else "FAIL"
         print(f"{verdict:4s}  {name:24s} {seconds:7.0f} s  {log}", flush=True)
         if verdict == "pass":
             passed.append(name)
             continue
-        if result.returncode == 0:
+        if ran_clean:
             print(f"{name} passes but is listed in {args.pending}: remove its row", flush=True)
-            failed.append(name)
-            continue
-        print("".join(open(log).readlines()[-25:]), flush=True)
-        if verdict == "OPEN":
-            open_items.append(name)
         else:
-            failed.append(name)
+            print("".join(open(log).readlines()[-25:]), flush=True)
+        (open_items if verdict == "OPEN" else failed).append(name)
+        if ran_clean:
+            continue
         if name in blocking:
             skipped = [s.partition("=")[0] for s in args.steps[index + 1:]]
             stopped_by = name

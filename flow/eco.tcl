@@ -58,10 +58,15 @@ proc write_summary {lines} {
 # The port budgets count from the mean clock arrival, which the SDC reads off
 # the timer. Read on the wire estimate, it put a port register's hold 2 ps
 # above sign-off's, so the SDC is read again on the extracted wires.
-extract_parasitics -ext_model_file $rules -for_timing
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-set before [check_routed before]
+proc check_extracted {tag} {
+    global rules
+    extract_parasitics -ext_model_file $rules -for_timing
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    return [check_routed $tag]
+}
+
+set before [check_extracted before]
 set summary_lines {}
 dict for {key value} $before { lappend summary_lines "before_$key $value" }
 
@@ -174,10 +179,7 @@ set markers [route_changed_nets]
 # the database is written before extraction, which drops the router's patches
 save_stage eco
 
-extract_parasitics -ext_model_file $rules -for_timing
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-set after [check_routed after]
+set after [check_extracted after]
 dict for {key value} $after { lappend summary_lines "after_$key $value" }
 lappend summary_lines "cells_added $added" "cells_resized $resized" "cells_moved $moved" \
     "nets_rerouted $rerouted" "router_violations $markers"

@@ -64,13 +64,13 @@ proc hold_slack {inst} {
 # threshold, and so do their registers, so that the port timing of the
 # block's models stays with the layout: RVT cells on the path from td_valid
 # put the model's input setup 29 ps off the block's own.
-set port_cells [dict create]
+set kept_cells [dict create]
 set data_inputs [get_ports -filter "direction==input" {*}]
 set data_inputs [lsearch -all -inline -not -regexp [lmap port $data_inputs {get_full_name $port}] {^(clk|scan_en|scan_in)}]
 set data_outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_full_name $port}] {^scan_out}]
 foreach inst [concat [get_fanout -from [get_ports $data_inputs] -only_cells] \
                      [get_fanin -to [get_ports $data_outputs] -only_cells]] {
-    dict set port_cells [get_full_name $inst] 1
+    dict set kept_cells [get_full_name $inst] 1
 }
 
 # The buffers of scan_en keep theirs too: the flow's SDC holds scan_en at 0, so
@@ -78,20 +78,20 @@ foreach inst [concat [get_fanout -from [get_ports $data_inputs] -only_cells] \
 # slew limit in sign-off's check.
 foreach inst [get_fanout -from [get_ports scan_en] -only_cells] {
     if {![regexp {^(SDF|DFF|ICG)} [get_property $inst ref_name]]} {
-        dict set port_cells [get_full_name $inst] 1
+        dict set kept_cells [get_full_name $inst] 1
     }
 }
 
 # cells of the clock tree keep their threshold, so that its insertion delay stays
 proc candidates {from to} {
-    global port_cells
+    global kept_cells
     set list {}
     foreach inst [get_cells *] {
         set master [get_property $inst ref_name]
         if {![string match "*_ASAP7_75t_$from" $master]} continue
         if {[regexp {^(FILLER|DECAP|TAPCELL|ICG)} $master]} continue
         if {[regexp {^clk(buf|load)} [get_full_name $inst]]} continue
-        if {[dict exists $port_cells [get_full_name $inst]]} continue
+        if {[dict exists $kept_cells [get_full_name $inst]]} continue
         # the kit's RVT view at FF lacks some arcs of XOR and XNOR, which would leave them untimed there
         if {$to eq "R" && [regexp {^XN?OR} $master]} continue
         lappend list [list $inst $master [setup_slack $inst]]
@@ -125,7 +125,7 @@ proc swap_threshold {from to} {
 
 set before [figures]
 puts "recover: before $before"
-puts "recover: [dict size $port_cells] cells on port paths keep their threshold"
+puts "recover: [dict size $kept_cells] cells on port paths and of the scan_en tree keep their threshold"
 set summary {}
 dict for {key value} $before { lappend summary "before_$key $value" }
 
