@@ -37,6 +37,14 @@ it by ECO, and checked the result by the md5 of release 1.1::
      - 20 passed, 0 failed, 1 open and listed (``views``)
      - 37 min 48 s, beside ``make signoff``; the limit is 180 min
 
+After the release, e19cc80 gave the SS libraries of each threshold one
+Makefile function, made the eco stage's extract-and-check one proc, and
+simplified the step runner's verdict. Rebuilt there from the recover stage on,
+the final DEF and netlist were byte for byte the released ones (md5 fbc3c6dc
+and 2a2f54a4), ``make release-start`` still matched both md5s, and
+``check-selftest`` and ``leakage-selftest`` passed. The whole sign-off was not
+run again there.
+
 Sign-off
 --------
 
