@@ -5,12 +5,10 @@ source $::env(FLOW_DIR)/load.tcl
 buffer_ports -inputs -buffer_cell $::env(PORT_BUFFER)
 
 # buffer trees for scan_en and the slew and load limits
-# repair leaves the nets of ports under case analysis alone, so the hold on
-# scan_en is lifted while its tree is built and put back after.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+with_scan_enable_free {
+    repair_design
+}
 
 # the last adder stages of the lanes miss by 15 to 60 ps after global placement,
 # on cell delay alone, so setup is repaired here rather than after the tree.

@@ -59,6 +59,7 @@ pins_scripts       := place_pins.py
 macros_scripts     := place_macros.py
 scan_stitch_scripts := scan_chains.py
 place_report_scripts := region_density.py feed_points.py
+eco_scripts        := routed_checks.tcl
 
 # a stage reruns when the content of its inputs or of the settings changes,
 # not their dates, so a stamp is rewritten only when its sum differs.

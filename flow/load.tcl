@@ -52,6 +52,14 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
 set stage_dir $::env(STAGE_DIR)
 file mkdir $stage_dir
 
+# Repair leaves the nets of ports under case analysis alone, and the limits are
+# not timed on them, so the hold on scan_en is lifted for the script and put back.
+proc with_scan_enable_free {script} {
+    unset_case_analysis [get_ports scan_en]
+    uplevel 1 $script
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 proc save_stage {name} {
     global stage_dir
     write_db $stage_dir/$name.odb

@@ -61,9 +61,8 @@ proc hold_slack {inst} {
 }
 
 # The cells on the paths from the data inputs and to the outputs keep their
-# threshold, and so do their registers, so that the port timing of the
-# block's models stays with the layout: RVT cells on the path from td_valid
-# put the model's input setup 29 ps off the block's own.
+# threshold, and so do their registers, so that the port timing that the top
+# has integrated does not move.
 set kept_cells [dict create]
 set data_inputs [get_ports -filter "direction==input" {*}]
 set data_inputs [lsearch -all -inline -not -regexp [lmap port $data_inputs {get_full_name $port}] {^(clk|scan_en|scan_in)}]
