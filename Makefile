@@ -69,7 +69,7 @@ PLACE_DB := $(ECO_START_DB)
 PLACE_PDN := $(ECO_START_DB)
 endif
 
-# release 1.1 layout, the start of sign-off's frozen check
+# release 1.1 layout, rebuilt on demand to show that the releases before stay buildable
 # The copy is taken back to release 1.1 by a committed patch instead of by git,
 # so that a shallow checkout can build it. Its own Makefile then rebuilds release
 # 1.0 and makes the change by ECO, and its final DEF must match the release's md5.
@@ -80,6 +80,12 @@ RELEASE_PATHS := Makefile design.json rtl flow constraints tools checks eco
 RELEASE_TREE := $(BUILD_DIR)/start_1_1
 RELEASE_STAGING := $(BUILD_DIR)/start_1_1.new
 RELEASE_START := $(BUILD_DIR)/start/$(TOP).def
+
+# release 1.2 layout, the start of sign-off's frozen check
+# The port_buffers stage writes the database that it starts from, the final
+# layout of release 1.2, before its change, and both files must match the release.
+RELEASE_1_2_MD5 := release/1_2.md5
+RELEASE_1_2_DIR := $(BUILD_DIR)/port_buffers
 
 include tools/tools.mk
 FLOW_BUILD := $(BUILD_DIR)
@@ -153,9 +159,10 @@ SELFTESTS = \
 	"equiv-selftest=$(MAKE) equiv-selftest"
 
 # the whole sign-off, then the project's own checks of what it does not measure
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(BUILD_DIR)/final_report/summary.txt $(RELEASE_START)
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(BUILD_DIR)/final_report/summary.txt
 	signoff run signoff/$(TOP).toml
 	python3 checks/run_steps.py --log-dir $(BUILD_DIR)/own-checks --pending $(PENDING) \
+	    "release-1.2=cd $(RELEASE_1_2_DIR) && md5sum -c $(CURDIR)/$(RELEASE_1_2_MD5)" \
 	    "reset-x=$(MAKE) check-reset-x" \
 	    "floorplan=$(MAKE) floorplan-check" \
 	    $(if $(ECO_PATCHES),"frozen-list=$(MAKE) frozen-check") \

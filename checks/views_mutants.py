@@ -58,6 +58,15 @@ def slow_output(text):
     return text[:table.start(1)] + values + text[table.end(1):]
 
 
+def moved_setup(text):
+    """10 ps more on the rising setup table of td_valid."""
+    start = text.index('pin("td_valid")')
+    group = text.index("timing_type : setup_rising;", start)
+    table = re.compile(r"rise_constraint\([^)]*\)\s*\{\s*values\((.*?)\);", re.S).search(text, group)
+    values = re.sub(r"-?\d+(?:\.\d+)?", lambda number: f"{float(number.group(0)) + 10:g}", table.group(1))
+    return text[:table.start(1)] + values + text[table.end(1):]
+
+
 MUTANTS = {
     "missing-pin": missing_pin,
     "moved-pin": moved_pin,
@@ -65,6 +74,7 @@ MUTANTS = {
     "swapped-use": swapped_use,
     "closed-top": closed_top,
     "slow-output": slow_output,
+    "moved-setup": moved_setup,
 }
 
 

@@ -126,6 +126,75 @@ from the release 1.2 views, whose budgets lie 15.9 ps earlier at SS than
 release 1.1's in the time of the block's clock pin. The power on the workload fell from 145.4 to
 130.4 mW and the leakage at SS from 2.97 to 2.15 mW (Power).
 
+Release 1.3
+-----------
+
+Release 1.3 changes no function and no port. Five outputs whose nets also
+drove gates inside the block each get a buffer of their own, on the final
+database of release 1.2, with its placement and clock tree kept (sign-off's
+frozen check). Before, the load that the top hangs on ``td_ready`` set the
+slew of the accept gate that every path from ``td_valid`` passes, so the
+block's setup of ``td_valid`` depended on a load of the top's choosing. The
+timing model can give an input's setup at one output load only and took the
+largest, which asked 28.7 ps more of ``td_valid`` at SS than the block needs
+at the 3 fF that these notes allow (Timing models record). The top keeps its
+placement of the block, its pin connections and its power feed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - against release 1.2
+   * - ``fde.lef``, ``fde_chains.tsv``, ``fde.sdc``, ``fde_shift.sdc``
+     - unchanged
+   * - ``fde.gds``, ``fde.v``, SPEF
+     - five BUFx2 cells (``port_buffer_td_ready``, ``port_buffer_eq_valid``,
+       ``port_buffer_sym_x_i_3_``, ``port_buffer_sym_x_i_7_``,
+       ``port_buffer_sym_x_i_8_``) in place of fill, and the ten nets around
+       them routed again
+   * - ``fde_ss.lib``, ``fde_ff.lib``
+     - the same pins and arcs, area 15,031.9 against 15,031.5 um2, and the
+       same insertion delays; the arcs below moved, and no other arc moved
+       by more than 5 ps
+
+.. list-table:: Arcs of the models that moved (ps, SS and FF)
+   :header-rows: 1
+
+   * - arc
+     - release 1.2
+     - release 1.3
+   * - setup of ``td_valid`` (required time, rise)
+     - 573.7, 613.5
+     - 604.8, 628.3
+   * - setup of ``td_valid`` (required time, fall)
+     - 582.6, 619.4
+     - 603.5, 630.5
+   * - clock to output of ``td_ready``, late (rise)
+     - 430.6, 248.5
+     - 469.7, 267.6
+   * - clock to output of ``sym_x_i[8]``, late (rise)
+     - 428.1, 251.5
+     - 454.4, 264.1
+   * - clock to output of ``sym_x_i[7]``, late (fall)
+     - 413.4, 250.1
+     - 434.3, 259.8
+   * - clock to output of ``eq_valid``, late (fall)
+     - 375.2, 224.1
+     - 392.7, 233.3
+   * - clock to output of ``sym_x_i[3]``, late (fall)
+     - 408.2, 241.3
+     - 423.4, 247.3
+   * - minimum period of ``clk`` at SS
+     - 667.0
+     - 660.1
+
+The five outputs are valid 10 to 39 ps later at SS and 5 to 19 ps later at
+FF, and stay within their budgets (``td_ready`` by 135.7 ps at SS). Their
+early arrivals moved by the same amounts, which adds to the top's hold
+margin on them. A top timed with the release 1.2 models must take the
+release 1.3 ones, since those five outputs are now later than the release
+1.2 models give.
+
 Configuration
 -------------
 
@@ -446,7 +515,7 @@ Each model is read back alone as the top reads it, with ``fde.lef``, a clock on
 inputs, arrivals at the outputs and insertion delay are compared with the
 block's own timing at the same corner, from its own parasitics. Every
 difference must stay within 5 ps. The insertion delay is compared without
-derates on both sides. On the layout of release 1.2 the worst differences
+derates on both sides. On the layout of release 1.3 the worst differences
 (model less block) were:
 
 .. list-table::
@@ -456,31 +525,29 @@ derates on both sides. On the layout of release 1.2 the worst differences
      - SS (ps)
      - FF (ps)
    * - input setup (required time)
-     - -28.69 (``td_valid``, rise)
-     - -13.97 (``td_valid``, rise)
+     - +0.21 (``eq_ready``, fall)
+     - +0.95 (``td_valid``, fall)
    * - input hold (required time)
      - +0.01
      - +0.01
    * - clock to output, late
-     - -1.50 (``err_y_i[4]``, fall)
+     - -1.49 (``err_y_i[4]``, fall)
      - -0.58 (``sym_x_i[5]``, fall)
    * - clock to output, early
-     - -1.56 (``eq_valid``, rise)
-     - -0.82 (``eq_valid``, rise)
+     - -1.35 (``err_y_i[4]``, fall)
+     - -0.51 (``sym_x_i[5]``, fall)
    * - insertion delay of ``clk``
      - 0.00
      - 0.00
 
 A negative setup difference means that the model asks the input to arrive
-earlier than the block needs. The setup of ``td_valid`` misses the 5 ps, and
-the check fails on it (release 1.1: -4.41 ps at SS). Every data input agrees
-within 0.01 ps. Only the valid and ready inputs that reach several registers
-through logic differ: ``td_valid`` by 28.7 ps, ``eq_ready`` by 3.0 ps and
-``bin_valid`` by 0.2 ps at SS. The models are the stricter side there, so a
-top that times ``td_valid`` with them leaves it 29 ps less than the block
-could take. The cause was not found, and the miss is listed in
-``tb/pending``. The insertion delays, for a clock edge
-without slew at the pin, are:
+earlier than the block needs. The models take an input's setup with every
+output at the largest load of its tables, so the check holds only while no
+output net drives a gate inside the block, which the ``port_buffers`` stage
+of the flow ensures. At release 1.2 the setup of ``td_valid`` differed by
+28.7 ps for that reason (Timing models record).
+
+The insertion delays, for a clock edge without slew at the pin, are:
 
 .. list-table::
    :header-rows: 1
@@ -504,7 +571,7 @@ figure that passes through an SRAM is an estimate. Every port has a register
 of its own, so no port arc passes through an SRAM; whether any port arc does
 was not traced on this layout. The early insertion delay ends at an SRAM's
 clock pin but counts only the tree's buffers and wires. The models'
-minimum period of ``clk`` (667.0 ps at SS, 390.4 ps at FF) counts the paths
+minimum period of ``clk`` (660.1 ps at SS, 390.4 ps at FF) counts the paths
 into and out of the SRAMs and is an estimate.
 
 Scan chains
@@ -539,4 +606,7 @@ Checks
 must see it fail: a LEF without the ``clk`` pin, with ``bin_valid`` moved by
 48 nm, with ``clk`` on M4, with ``VSS`` as a power pin, and with M9 and the pad
 layer closed over the whole block; an SS model whose early clock-to-output of
-``sym_valid`` is 10 ps late; and a netlist with two chain links swapped.
+``sym_valid`` is 10 ps late; an SS model whose rising setup of ``td_valid``
+is 10 ps more; and a netlist with two chain links swapped. It also reads the
+block's required time of ``td_valid`` at SS and FF from the timer's own worst
+path, which must equal the time that the check compares.

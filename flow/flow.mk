@@ -13,8 +13,8 @@ KLAYOUT       ?= klayout
 export FLOW_DIR FLOW_SDC
 
 FLOW_STAGES   := floorplan pins macros tapcells pdn scan_swap global_place scan_stitch detail_place \
-                 cts groute fill droute recover eco
-TREE_STAGES   := groute fill droute recover eco eco_change final final_report
+                 cts groute fill droute recover eco port_buffers
+TREE_STAGES   := groute fill droute recover eco port_buffers eco_change final final_report
 CONFIG_SETTINGS := $(shell sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' $(FLOW_DIR)/config.mk)
 
 # the eco settings stamp the eco and eco_change stages alone, so that a change of them reruns nothing before them
@@ -45,7 +45,8 @@ fill_input         := $(FLOW_BUILD)/groute/groute.odb
 droute_input       := $(FLOW_BUILD)/fill/fill.odb
 recover_input      := $(FLOW_BUILD)/droute/droute.odb
 eco_input          := $(FLOW_BUILD)/recover/recover.odb
-final_input        := $(if $(ECO_START_DB),$(FLOW_BUILD)/eco_change/eco_change.odb,$(FLOW_BUILD)/eco/eco.odb)
+port_buffers_input := $(FLOW_BUILD)/eco/eco.odb
+final_input        := $(if $(ECO_START_DB),$(FLOW_BUILD)/eco_change/eco_change.odb,$(FLOW_BUILD)/port_buffers/port_buffers.odb)
 final_report_input := $(FLOW_BUILD)/final/$(DESIGN_NAME).odb
 final_report_sdc   := $(SHIFT_SDC)
 
@@ -60,6 +61,8 @@ macros_scripts     := place_macros.py
 scan_stitch_scripts := scan_chains.py
 place_report_scripts := region_density.py feed_points.py
 eco_scripts        := routed_checks.tcl
+port_buffers_scripts := routed_checks.tcl
+port_buffers_settings := ECO_HOLD_MARGIN
 
 # a stage reruns when the content of its inputs or of the settings changes,
 # not their dates, so a stamp is rewritten only when its sum differs.

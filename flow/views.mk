@@ -144,6 +144,26 @@ $(VIEWS_WORK)/slow-output_ports_%.tsv: $(VIEWS_WORK)/slow-output_%.lib $(VIEWS_L
 	$(call views_session,model_ports.tcl,slow-output_ports_$*.log,VIEWS_LEF=$(VIEWS_LEF) VIEWS_LIB=$< \
 	    VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_ports.sdc VIEWS_WORK=$(VIEWS_WORK) VIEWS_PORT_TIMES=$@)
 
+# a model whose setup of td_valid is 10 ps more at the slow corner
+$(VIEWS_WORK)/moved-setup_ss.lib: $(word 1,$(VIEWS_LIBS)) checks/views_mutants.py
+	python3 checks/views_mutants.py moved-setup $< $@
+
+$(VIEWS_WORK)/moved-setup_ff.lib: $(word 2,$(VIEWS_LIBS))
+	cp $< $@
+
+$(VIEWS_WORK)/moved-setup_ports_%.tsv: $(VIEWS_WORK)/moved-setup_%.lib $(VIEWS_LEF) $(VIEWS_WORK)/model_ports.sdc \
+        $(FLOW_DIR)/views/model_ports.tcl $(FLOW_DIR)/views/port_times.tcl
+	$(call views_session,model_ports.tcl,moved-setup_ports_$*.log,VIEWS_LEF=$(VIEWS_LEF) VIEWS_LIB=$< \
+	    VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_ports.sdc VIEWS_WORK=$(VIEWS_WORK) VIEWS_PORT_TIMES=$@)
+
+# the block's required time of td_valid, as the check reads it, against the timer's own path
+VIEWS_PATH_PORT := td_valid
+
+$(VIEWS_WORK)/required_path_%.log: $(VIEWS_WORK)/block_ports_%.tsv $(FLOW_DIR)/views/required_path.tcl
+	$(call views_session,required_path.tcl,required_path_$*.log.new,VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_WORK)/timing_model.sdc \
+	    VIEWS_SPEF=$(VIEWS_DIR)/$(DESIGN_NAME)_$*.spef VIEWS_PORT=$(VIEWS_PATH_PORT) VIEWS_PORT_TIMES=$<)
+	mv $@.new $@
+
 # a netlist with two chain links swapped
 $(VIEWS_SWAPPED)/chains.tsv: $(VIEWS_NETLIST) $(VIEWS_STITCH) checks/swap_scan_links.py $(FLOW_DIR)/views/scan_table.tcl
 	@mkdir -p $(@D)
@@ -151,7 +171,9 @@ $(VIEWS_SWAPPED)/chains.tsv: $(VIEWS_NETLIST) $(VIEWS_STITCH) checks/swap_scan_l
 	$(call views_session,scan_table.tcl,scan_table_swapped.log,VIEWS_NETLIST=$(@D)/$(DESIGN_NAME).v VIEWS_SCAN_TABLE=$@)
 
 views-check-selftest: $(VIEWS_CHECK_DEPS) $(addprefix $(VIEWS_WORK)/,$(addsuffix .lef,$(VIEWS_LEF_MUTANTS))) \
-        $(foreach corner,ss ff,$(VIEWS_WORK)/slow-output_ports_$(corner).tsv) $(VIEWS_SWAPPED)/chains.tsv
+        $(foreach corner,ss ff,$(VIEWS_WORK)/slow-output_ports_$(corner).tsv $(VIEWS_WORK)/moved-setup_ports_$(corner).tsv \
+        $(VIEWS_WORK)/required_path_$(corner).log) $(VIEWS_SWAPPED)/chains.tsv
+	grep -h '^views: $(VIEWS_PATH_PORT) ' $(foreach corner,ss ff,$(VIEWS_WORK)/required_path_$(corner).log)
 	$(call views_selftest,missing-pin,FAIL lef: port clk is missing,--lef $(VIEWS_WORK)/missing-pin.lef $(VIEWS_GOOD_REST))
 	$(call views_selftest,moved-pin,FAIL lef: pin bin_valid has M4 0 88.176 0.084 88.2 where the DEF has M4 0 88.128,\
 	    --lef $(VIEWS_WORK)/moved-pin.lef $(VIEWS_GOOD_REST))
@@ -164,5 +186,7 @@ views-check-selftest: $(VIEWS_CHECK_DEPS) $(addprefix $(VIEWS_WORK)/,$(addsuffix
 	grep -x 'FAIL lef: Pad is obstructed$(comma) but must stay free for the top' $(VIEWS_WORK)/closed-top.txt
 	$(call views_selftest,slow-output,FAIL lib ss: clock to output$(comma) early of sym_valid (rise) is,\
 	    --lef $(VIEWS_LEF) --port-times $(call views_port_times,slow-output_ports) --scan-table $(VIEWS_CHAINS))
+	$(call views_selftest,moved-setup,FAIL lib ss: input setup of td_valid (rise) is,\
+	    --lef $(VIEWS_LEF) --port-times $(call views_port_times,moved-setup_ports) --scan-table $(VIEWS_CHAINS))
 	$(call views_selftest,swapped-links,FAIL scan: chain 2 has length,\
 	    --lef $(VIEWS_LEF) --port-times $(call views_port_times,model_ports) --scan-table $(VIEWS_SWAPPED)/chains.tsv)

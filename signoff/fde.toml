@@ -1,5 +1,5 @@
 # the power sources are the feed points of the modem's power lines, written by make feed
-# the frozen items keep what the modem top has integrated of release 1.1 (make release-start)
+# the frozen items keep what the modem top has integrated of release 1.2 (the port_buffers stage)
 include = ["signoff/fde.limits.toml", "signoff/feed.toml", "signoff/frozen.toml"]
 design = "design.json"
 

@@ -1,6 +1,6 @@
-# the release 1.1 layout, rebuilt by make release-start
+# the release 1.2 layout, which the port_buffers stage writes before its change
 [frozen]
-start = "build/fde/start/fde.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+start = "build/fde/port_buffers/start.def"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
 layers = ["M8", "V8", "M9"]
-reason = "release 1.2 is synthesized, placed and routed anew, and keeps the ports, pins, outline and power grid of release 1.1 for the modem top"
+reason = "release 1.3 buffers the five outputs whose nets also drive gates inside the block, on the final database of release 1.2, and keeps the rest of its layout for the modem top"
