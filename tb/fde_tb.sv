@@ -1024,8 +1024,57 @@ module fde_tb;
     end
   endtask
 
+  // refused commands of every kind, enough to reach bit 14 of REFUSED and its top
+  localparam int REFUSED_TOP = 65535;
+  localparam int REFUSED_BIT14 = 16384;
+  localparam int REFUSED_PAST_TOP = 4;
+  int refusals = 0;
+
+  function automatic logic [63:0] refused_command(int n);
+    int k;
+    k = n / 4;
+    case (n % 4)
+      0: return {4'(5 + k % 11), 4'd0, 8'(k), 16'd0, 32'(n)};
+      1: return reg_write(k % 3 == 0 ? 3 : k % 3 == 1 ? 8 + k % 4 : 12 + k % 244, 32'(n));
+      2: return reg_read(12 + k % 244);
+      default: return tap_write(k % 2, k % 128, 32'(n));
+    endcase
+  endfunction
+
+  task automatic refuse(int count);
+    for (int n = 0; n < count; n++) begin
+      while (bin_queue.size() >= 16) @(monitor_done);
+      send_command(refused_command(refusals));
+      refusals++;
+    end
+  endtask
+
+  // the read follows the last refusal in the next slot
+  task automatic read_refused(int expected);
+    send_command(reg_read(7));
+    while (bin_queue.size() > 0 || bin_presenting) @(monitor_done);
+    if (model.count_low[REFUSED] != expected || model.count_high[REFUSED] != expected)
+      fail($sformatf("REFUSED expected at %0d after %0d refusals, model holds %0d..%0d", expected, refusals,
+                     model.count_low[REFUSED], model.count_high[REFUSED]));
+  endtask
+
+  task automatic refused_count();
+    bin_auto = 0;
+    td_auto = 0;
+    wait_td_idle();
+    command_wait(reg_write(7, 0));
+    refusals = 0;
+    refuse(REFUSED_BIT14);
+    read_refused(REFUSED_BIT14);
+    refuse(REFUSED_TOP - REFUSED_BIT14 + REFUSED_PAST_TOP);
+    read_refused(REFUSED_TOP);
+    command_wait(reg_write(7, 0));
+    read_refused(0);
+  endtask
+
   // configuration and read-back
   task automatic test_config();
+    cycle_limit += REFUSED_TOP + REFUSED_PAST_TOP + 64;
     bin_auto = 1;
     apply_reset(6);
     wait_init();
@@ -1098,6 +1147,7 @@ module fde_tb;
     require("tap_write_next_slot", 2);
     require("tap_write_previous_slot", 2);
     require("cmd_unknown", 11);
+    refused_count();
     finish_run();
   endtask
 
