@@ -9,7 +9,9 @@ round of cases (S1 to S5) was found later by reading the plan against the
 requirements, and is handled the same way. Cases T1 to T6 concern the
 stale-wait fault of release 1.0 and the work plan of release 1.1 that fixes
 it. Cases P1 to P5 concern the work plan of release 1.2, which lowers the
-power on the workload and the leakage at SS.
+power on the workload and the leakage at SS. Cases V1 to V6 concern the work
+plan of release 1.3, which mends the timing models and adds tests for the
+mutants that survived release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -324,6 +326,78 @@ power on the workload and the leakage at SS.
        (``RECOVER_HOLD_MARGIN``), eco stage (``ECO_HOLD_MARGIN`` 7.0 ps, since
        sign-off read an input port's hold 1.4 ps below the stage), power
        record
+   * - V1
+     - The testbench and its cases stood in the lock with a pending list of
+       ``*``, so the first change to the bench would fail the lock check in
+       CI and in ``make signoff``.
+     - high
+     - Both were taken out of the lock before the work, which then holds the
+       limits alone.
+     - sign-off ``lock`` in ``.ci/run`` and ``make signoff`` (Release 1.3
+       record)
+   * - V2
+     - The bench already has twelve runs, the most that sign-off takes, and
+       each run stops at its watchdog. The refused-command counter is 16 bits
+       and saturating, and an extra bench does not count at a release, so
+       control mutant 92 survives there.
+     - medium
+     - The counter's test goes into the ``config`` run and its watchdog
+       grows by the 65,603 cycles that the test needs (16,384 refusals and a
+       read, then past 65,535 and a read at the top). The workload run and
+       its stimulus stay as they were. Mutant 92 stays listed as caught by
+       the extra bench alone.
+     - mutant bars of ``make signoff`` and ``--release``; bench run times
+       before and after (Mutant tests and Release 1.3 records)
+   * - V3
+     - Mutant 6 changes only whether an unreset carrier-loop stage loads
+       during reset, and ``read_pending`` stuck at 1 only a read-data
+       register's load enable. The bench may not reach inside the design, so
+       no bench run may be able to fail on them.
+     - medium
+     - Each was traced to the ports. No port can change, so each stays a
+       survivor with its trace in the record and a line among the open
+       points. Sign-off's ``patience`` was tried for the proof: the proof
+       kept its CPU limit of 20 s, and both still ended undecided.
+     - traces in the Mutant tests record; mutant report with ``patience =
+       4`` (both survive)
+   * - V4
+     - The views check's bad copies moved LEF shapes, one output arc and the
+       scan links. A change in how the check reads the block could make every
+       input agree, and all selftests would still pass.
+     - medium
+     - A model whose rising setup of ``td_valid`` is 10 ps more at SS must be
+       rejected, and the block's required time of ``td_valid`` at SS and FF,
+       as the check reads it, must equal the timer's own worst path from the
+       port.
+     - ``make views-check-selftest``: ``FAIL lib ss: input setup of td_valid
+       (rise)``, and the required times 604.841 and 628.288 ps (rise) on both
+       sides (Timing models record)
+   * - V5
+     - The views' SDC is derived from the flow's func SDC, which every stage
+       reads. A fix there would move the recover and eco stages, and the
+       release 1.2 md5s could no longer hold.
+     - medium
+     - A constraint fix for the models stays in the SDC derived for them. A
+       fix that needs the flow's SDC rebuilds the layout, and hold, drop,
+       power, leakage and the frozen check are judged again. The cause lay
+       in the layout instead and was mended by a stage after the eco stage,
+       so the flow's SDC is unchanged.
+     - the ``port_buffers`` stage's start checked against
+       ``release/1_2.md5`` in ``make signoff``; the whole sign-off of the
+       buffered layout (Release 1.3 record)
+   * - V6
+     - The func SDC counts input delays from a reference register at the mean
+       clock arrival. A port path launched from a register inside the tree
+       could take reconvergence credit over the branch that it shares with
+       ``ready_q``, which a real top never gets.
+     - medium
+     - Read first: the reconvergence line of the block's path is 0.000, and
+       without the reference register the block's required times do not
+       move, so the block's side was not optimistic. The difference came
+       from the load on ``td_ready``, whose net also drove the accept gate
+       that every path from ``td_valid`` passes.
+     - both paths side by side in the Timing models record; ``make
+       views-check`` within 0.95 ps on every input
 
 Tags, ages and counts
 ---------------------

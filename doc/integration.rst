@@ -295,8 +295,8 @@ drops add:
      - 0.6% (4.2 mV)
      - not measured here
 
-The measured figures come from the whole sign-off of release 1.2 on the
-workload (release 1.1: 2.25% and 1.52%). The block's worst points are the supply pins of the two
+The measured figures come from the whole sign-off of release 1.3 on the
+workload, as at releases 1.1 and 1.2. The block's worst points are the supply pins of the two
 error-buffer SRAMs (``u_ebuf_x``, ``u_ebuf_y``), each taken at 4 mW. No
 standard cell drops more than 1.06% (7.4 mV, VSS). The feed cannot be
 thinned: with the lines at twice the pitch the drop reached 3.01% (VSS), and
@@ -313,7 +313,7 @@ bumps or wider Pad trunks over the block.
    * - figure
      - value
    * - power on the workload, TT
-     - 130.4 mW (estimate; release 1.1: 145.4)
+     - 130.4 mW (estimate; release 1.2: 130.4, release 1.1: 145.4)
    * - leakage, SS
      - 2.15 mW (estimate; release 1.1: 2.97)
    * - leakage, FF

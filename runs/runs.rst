@@ -197,3 +197,21 @@ estimates.
      - 0
      - 0
      - 12,096 cells, 3,036 macros
+   * - `timing models <timing_models.rst>`_
+     - 5468665, on the release 1.2 final database
+     - port_buffers stage, views and their check, whole sign-off
+     - +9.7
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 12,097 cells, 3,036 macros
+   * - `mutant tests <mutant_tests.rst>`_
+     - c449a80 and scratch copies of the RTL with one mutant each
+     - bench, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -

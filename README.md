@@ -6,31 +6,30 @@ dual-polarized E-band carrier: a 2x2 matrix of complex taps per bin, adapted by
 block LMS, with cross-polar cancellation that follows the phase difference of
 the two polarizations' carrier loops, and 1024-QAM decision-directed carrier
 recovery of each polarization. It is one flat ASAP7 macro, `fde`, clocked at
-1.5 GHz, with ten SRAMs. The design is **signed off** at release 1.2: `make
-signoff` rebuilt the release 1.1 layout as the start of the frozen check,
-placed and routed release 1.2 anew, and the whole sign-off ended `SIGNOFF
-PASS` at commit 59ba6b9, with the power goal and the frozen check judged
-([runs/release_1_2.rst](runs/release_1_2.rst)). The project's own checks ran on the same netlist,
-with one listed miss (below). Figures that rest on the
-typical-only SRAM views (timing of paths through the SRAMs, power and static
-drop) are estimates.
+1.5 GHz, with ten SRAMs. The design is **signed off** at release 1.3: the
+flow rebuilt release 1.2, checked it by its md5s and buffered five outputs on
+it, and the whole sign-off of that layout ended `SIGNOFF PASS`, with the power
+goal and the frozen check judged
+([runs/release_1_3.rst](runs/release_1_3.rst)). The project's own checks
+passed on the same netlist. Figures that rest on the typical-only SRAM views
+(timing of paths through the SRAMs, power and static drop) are estimates.
 
 ![routed layout](runs/fde_routed.png)
 
 Targets and results
 -------------------
 
-All figures come from `make signoff` (the whole sign-off and the project's
-own checks) of release 1.2, commit 59ba6b9, run from a new checkout
-([runs/release_1_2.rst](runs/release_1_2.rst)); release 1.1's are in
-[runs/release_1_1.rst](runs/release_1_1.rst). The layout picture is drawn
-from that run's final DEF.
+All figures come from the whole sign-off of the release 1.3 layout (flow of
+5468665) and bench (c449a80) that recorded `runs/signoff.csv`, and from the
+project's own checks on the same netlist ([runs/release_1_3.rst](runs/release_1_3.rst)); earlier
+releases' are in their own records. The layout picture is drawn from that layout's final
+DEF.
 
 | target | limit | measured | checked by |
 |---|---|---|---|
 | clock at SS, 0.63 V, 100 C | 667 ps | setup slack +9.7 ps (func, SS), hold +6.8 ps (FF) | sign-off slack |
 | hold kept for the top | 5.5 ps at FF at every end | +6.8 ps | sign-off slack |
-| scan shift | 5 ns | setup +2,284 ps, hold +6.8 ps | sign-off slack |
+| scan shift | 5 ns | setup +2,280 ps, hold +6.8 ps | sign-off slack |
 | uncertainty, derates | 20 ps setup, 8 ps hold, 5% OCV, 10% on SRAMs | as stated in the SDC of each mode | sign-off sdc |
 | I/O budgets | 40% transform streams, 50% `sym_` | as stated, from the mean clock arrival; port-register skew 11.2 ps | sign-off sdc, clocks |
 | throughput | 128 cycles a block | 128 | bench, `cycles_per_block` |
@@ -44,44 +43,47 @@ from that run's final DEF.
 | leakage at SS | at most 2.23 mW (release 1.2: 25% below release 1.1's 2.97) | 2.15 mW, and 1.36 mW at FF (estimates) | `checks/leakage.py` on the final report |
 | SLVT share | at most 32% of cells | 7.0% | `checks/vt_share.py` |
 | lane register fanout | at most 24 | 21 | `checks/fanout.py` |
-| cells | about 82,000 placed | 80,372 placed, 76,194 synthesized | sign-off placement, size |
+| cells | about 82,000 placed | 80,377 placed, 76,194 synthesized | sign-off placement, size |
 | scan | full scan, 16 chains | 16 chains of 925 or 926 flops, shifted through | `make check-scan` |
+| hand-off views | Liberty at SS and FF, LEF, netlist, SPEF, SDC, GDS | every port arc of the models within 1.5 ps of the block (0.95 ps at FF), 5 ps allowed | `make views-check` |
 | DRC, LVS, routing | clean | 0 markers beyond the stock rules, LVS and routing clean | sign-off drc, lvs, routing |
 
-Closed: every target above, at sign-off. Coverage is 99.8% of lines, and the
-mutants are caught 29 of 30 over all modules and 18 of 20 in control logic
-(17 of 20 at the release bars, which count the design's own bench alone).
-Release 1.2 kept the ports, pins, pin order, outline and the M8 to M9 grid of
-release 1.1, as sign-off's frozen check judged, and its clock insertion
-delays lie within 5 ps of release 1.1's. The mean clock arrival at the port
-registers came 15.9 ps earlier at SS (5.9 ps at FF), which the integration
-notes state as a change for the top.
+Closed: every target above, at sign-off. Coverage by the design's own bench
+is 100.0% of lines and 99.8% of branches, and the mutants are caught 29 of
+30 over all modules and 19 of 20 in control logic (18 of 20 at the release
+bars, which count the design's own bench alone). Release 1.3 kept the
+placement, clock tree, ports, pins, pin order, outline and M8 to M9 grid of
+release 1.2, as sign-off's frozen check judged, and added five buffers. The
+timing models now agree with the block on every input: the accept gate of
+`td_valid` sat on the net of the output `td_ready`, and the model writer
+takes an input's setup at the largest load of every output
+([runs/timing_models.rst](runs/timing_models.rst)). The buffered outputs
+leave the block 10 to 39 ps later at SS, within their budgets, which the
+integration notes state for the top.
 
 Open and weak points:
 
-- One own check fails and stands in [tb/pending](tb/pending): the views
-  check finds the input setup of `td_valid` in the timing models 28.7 ps
-  stricter at SS (14.0 ps at FF) than in the block, where it allows 5 ps. The
-  models ask for the earlier arrival, so a top timed with them is held to
-  more than the block needs. Every data input agrees within 0.01 ps, and
-  only the valid and ready inputs that reach several registers through logic
-  differ (`td_valid` 28.7 ps, `eq_ready` 3.0 ps, `bin_valid` 0.2 ps). The
-  cause was not found: the registers that `td_valid` reaches are clocked
-  within 2 ps of each other, and moving the cells of the path back to their
-  first threshold left the difference as it was
-  ([runs/power_recovery.rst](runs/power_recovery.rst)).
+- Two mutants survive, and no port can show either: an inverted reset term
+  in the enable of one carrier-loop stage gate, which only changes whether
+  that stage loads during reset, and `u_tapf_x.read_pending` stuck at 1,
+  which only changes a read-data register in cycles whose value nothing
+  takes. Control mutant 92 (`tapu_rd_en` stuck at 1) is caught only by the
+  extra bench that counts the macros' clock pulses, which the release bars
+  leave out. The traces are in [runs/mutant_tests.rst](runs/mutant_tests.rst).
+  Sign-off's `patience` setting does not lengthen the mutant check's proofs,
+  which keep their CPU limit of 20 s, so it gave them no answer.
 - The power goal is met by 0.5 mW. The clock tree drew 7.3 to 8.8 mW on
   layouts that differed only in small changes, so a later placement can
   cross the goal without any change of the design.
-- The recovery spent setup margin: setup at SS fell from +25.1 to +9.7 ps,
-  since every cell with more than 10 ps to spare took a slower threshold.
-  Hold at FF went from +6.1 to +6.8 ps, within the 5.5 ps kept for the top.
-- Two new mutants survive, with the one of release 1.1
-  (`u_tapf_x.read_pending` stuck at 1): an inverted reset term in the enable
-  of one carrier-loop stage gate, which only changes whether that stage is
-  clocked during reset (the proof did not end in the check's minute), and
-  bit 14 of the refused-command counter, which no short run reaches. The
-  bench is locked for this release, so no test was added.
+- Setup at SS has 9.7 ps of slack, since the threshold recovery of release
+  1.2 moved every cell with more than 10 ps to spare to a slower threshold.
+  Hold at FF is +6.8 ps, within the 5.5 ps kept for the top.
+- The `config` run of the bench now refuses 65,539 commands and takes 66,963
+  cycles. The gate-level runs of sign-off took 336 s of simulation on the
+  final netlist, summed over runs, against 137 s at release 1.2.
+- The timing models hold an input's setup at the largest load of every
+  output. The views check stays exact only while no output net drives a
+  gate inside the block, which the flow's `port_buffers` stage ensures.
 - The static drop leaves the modem top 0.6% of the 3%. The worst points are
   the two error-buffer SRAMs. The feed cannot be thinned: at twice the line
   pitch the drop passes 3% ([runs/power_feed.rst](runs/power_feed.rst)).
@@ -104,21 +106,21 @@ Releases
 | 1.0 | a441dce | first sign-off | placed and routed from synthesis, final DEF md5 5614c6c8 | `make signoff` and `--release` passed from a new checkout ([runs/release_1_0.rst](runs/release_1_0.rst)) |
 | 1.1 | e7e6715 | a waiting error block is stale at age 4 from its admission, whether or not its word 0 is held | release 1.0 changed by ECO: 39 cells added, 14 gates removed, nothing moved, final DEF md5 1ccbcd69 | `make signoff`, `--release` and `.ci/run` passed from new checkouts ([runs/release_1_1.rst](runs/release_1_1.rst)) |
 | 1.2 | 59ba6b9 | clock gates on rarely loaded registers and slower thresholds where the slack allows; no change of function | placed and routed anew on the floorplan, pins and power grid of release 1.1, which `make release-start` rebuilds and checks by its md5 | `make signoff`, `--release` and `.ci/run` from new checkouts ([runs/release_1_2.rst](runs/release_1_2.rst)) |
+| 1.3 | see [runs/release_1_3.rst](runs/release_1_3.rst) | a buffer of its own on each output whose net also drove a gate, so that the timing models agree with the block; a bench test of the refused-command counter; no change of function | release 1.2 with five buffers in place of fill, placement and clock tree kept, final DEF md5 fb3bdfb4 | `make signoff`, `--release` and `.ci/run` from new checkouts ([runs/release_1_3.rst](runs/release_1_3.rst)) |
 
-Release 1.2 draws less power on the workload and leaks less at SS, with the
-function, ports, pins, outline and power grid of release 1.1
-([runs/power_recovery.rst](runs/power_recovery.rst)). Clock gates now stop the
-registers that take a new value in few cycles (output queues, carrier-loop
-and error stages, packet handler responses, memory wrapper registers), and a
-stage after routing moves each cell to the slowest threshold that its slack
-allows. The clock gates need a new synthesis, so the layout is placed and
-routed anew. `make signoff` rebuilds the release 1.1 layout from the tracked
-files with `release/1_1.patch` taken back and checks it by its md5, and the
-frozen check keeps its ports, pins, pin order, outline and M8 to M9 grid
-([release/README.rst](release/README.rst)). The modem top sees new views, with
-the same pins and power feed ([doc/integration.rst](doc/integration.rst)).
-Release 1.1 stays buildable at its own commit, whose `make signoff` rebuilds
-release 1.0 and makes the 1.1 change by ECO ([eco/README.rst](eco/README.rst)).
+Release 1.3 changes neither the function nor the RTL. The flow runs the
+stages of release 1.2 unchanged, checks their result against the release
+1.2 final DEF and netlist (`release/1_2.md5`), and then buffers the five
+outputs whose nets drove gates inside the block, so that the timing models
+agree with the block ([runs/timing_models.rst](runs/timing_models.rst)). The
+frozen check keeps the placement and clock tree of release 1.2
+([release/README.rst](release/README.rst)). The bench gained a test of the
+refused-command counter up to its saturation
+([runs/mutant_tests.rst](runs/mutant_tests.rst)). The modem top takes new
+timing models, in which five outputs are later
+([doc/integration.rst](doc/integration.rst)). Release 1.2 stays buildable at
+its own commit, whose `make signoff` rebuilds release 1.1, and `make
+release-start` still rebuilds releases 1.0 and 1.1 from the current files.
 
 Documents
 ---------
@@ -131,7 +133,7 @@ Documents
 | [doc/design_review.rst](doc/design_review.rst) | the review of the plan: failing cases, fixes and covering runs |
 | [doc/model.rst](doc/model.rst) | the reference model and the closed-loop study |
 | [eco/README.rst](eco/README.rst) | the releases' changes by ECO, the rebuilt start layout and the change stage |
-| [release/README.rst](release/README.rst) | the release 1.1 layout rebuilt as the start of release 1.2's frozen check |
+| [release/README.rst](release/README.rst) | the release 1.2 layout as the start of the frozen check, and release 1.1 rebuilt from a patch |
 | [runs/](runs/) | the table of runs and a record of each run that decided something |
 
 Building and testing
@@ -148,18 +150,19 @@ each one runs. `build/` holds every result and can be a link to a larger disk.
 | `make ci` | the test command, which `.ci/run` calls: model self-test, the project's checks on bad inputs, sign-off of the design, bench, coverage and mutants, synthesis, the reset and equivalence checks, placement with its floorplan check and the early sign-off, routing with sign-off's layout checks, equivalence of the final netlist, the leakage, scan, latency, fanout, SLVT and slack checks, and the views; ends with `N passed, N failed` |
 | `make synth` | synthesis into `build/fde/synth/fde.v` |
 | `make place` | floorplan, pins, macros, taps, power grid, scan, placement and the placed timing report |
-| `make route` | clock tree, routing, fill, the recover stage (slower thresholds where the slack allows), the eco stage, the final database, netlist and GDS, and the final timing report |
-| `make release-start` | the release 1.1 layout, rebuilt in `build/fde/start_1_1` from the tracked files with `release/1_1.patch` taken back and checked by its md5, as the start of the frozen check ([release/README.rst](release/README.rst)); `make release-patch` writes the patch again after a change, in a clone with history |
+| `make route` | clock tree, routing, fill, the recover stage (slower thresholds where the slack allows), the eco stage, the port_buffers stage (a buffer of its own on each output whose net drives a gate), the final database, netlist and GDS, and the final timing report |
+| `make release-start` | the release 1.1 layout, rebuilt in `build/fde/start_1_1` from the tracked files with `release/1_1.patch` taken back and checked by its md5, and release 1.0 within it ([release/README.rst](release/README.rst)); `make release-patch` writes the patch again after a change, in a clone with history |
 | `make power-breakdown`, `make power-leakage`, `make power-loads` | the power of a sign-off run by unit and kind, the leakage at SS and FF by kind and threshold, and the share of the workload's cycles in which each register group takes a new value, in `build/fde/power` |
 | `make feed`, `make feed-sensitivity` | the feed points of the modem's power lines as sign-off sources (`signoff/feed.toml`), and the drop with thinner feeds |
 | `make views` | the hand-off views in `build/fde/views`: GDS, LEF, Liberty at SS and FF, scan netlist with its chain table, SPEF and SDC |
 | `make views-check`, `make views-check-selftest` | the views against the layout, the block's own timing and the scan stitch (see the views in [doc/integration.rst](doc/integration.rst)), and the same check on bad copies of the views |
-| `make signoff` | everything to GDS and the release 1.1 start, the whole sign-off, then the project's own checks and their selftests |
+| `make signoff` | everything to GDS, the whole sign-off, then the project's own checks (the release 1.2 start by its md5s among them) and their selftests |
 | `make check-selftests` | every own check run on a bad input that it must reject with its fail line (about 2 minutes, [runs/check_selftests.rst](runs/check_selftests.rst)); `make check-selftest` holds the cheap cases that CI runs |
 | `make check-scan`, `make check-latency` | scan shift through every chain, and both latencies, on a netlist |
 | `make equiv` | equivalence of a netlist with the RTL; a layout made by ECO is proved against the synthesized netlist, which is proved against the RTL |
 | `make check-reset-x` | four-state reset simulation: no control output unknown after reset |
 | `python3 model/closed_loop.py --study` | closed-loop study of the model (outside CI, about 4 minutes) |
 
-A miss of a limit would stand in [tb/pending](tb/pending), one row with its
-figure. The list is empty.
+A miss of a limit stands in [tb/pending](tb/pending), one row with its
+figure, and the own checks report it as open. The list is empty: every own
+check passes, and sign-off has nothing pending.
