@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Release 1.3 of ``fde`` changes neither the function nor the RTL (``git diff
+Release 1.3 of ``fde`` is commit f59b755. It changes neither the function nor the RTL (``git diff
 59ba6b9 -- rtl`` is empty). It makes the timing models agree with the block,
 by a buffer of its own on each output whose net also drove a gate inside the
 block (Timing models record), and adds a bench test that catches the
@@ -90,3 +90,59 @@ The frozen check started from the release 1.2 DEF written by the
 ``port_buffers`` stage and found no change of ports, pins, pin order,
 outline, placement, clock tree or the M8 to M9 grid, with 5 cells added and
 10 nets routed again.
+
+Release checks
+--------------
+
+Commit f59b755 was cloned with ``git clone --depth 1`` into an empty folder,
+so that the history held only that commit, and built and signed off there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+     - run time
+   * - ``make signoff``
+     - ``SIGNOFF PASS fde: 29 passed`` (not applicable: lock, antenna,
+       rebuilt, levels, faults), with ``frozen`` and the power goal judged
+       (mutants 29 of 30 over all modules, 19 of 20 in control logic), then
+       16 own checks and selftests passed, ``release-1.2`` among them; final
+       DEF md5 fb3bdfb4, netlist md5 2ceab8a3, the same as the recording run
+     - 49 min 22 s with ``THREADS=4``, the flow from synthesis included,
+       beside the first ``.ci/run``
+   * - ``signoff run signoff/fde.toml --only lock``
+     - ``PASS lock``, once the folder beside the clone held the locked
+       limits (below)
+     - under 1 s
+   * - ``signoff run signoff/fde.toml --release``
+     - ``SIGNOFF PASS fde: 30 passed``, with the release bars, ``lock``,
+       ``frozen`` and the power goal judged (mutants 29 of 30 over all
+       modules and 18 of 20 in control logic, by the design's own bench
+       alone; survivors 6, 92 and 100)
+     - 27 min 13 s, in the same clone after ``make signoff``
+   * - ``.ci/run`` (``make ci``), from its own clone
+     - 21 passed, 0 failed, with ``lock`` passed in its function step
+     - 45 min 39 s, beside the release bars; the aim is 30 min and the
+       limit 180
+
+The lock check compares the project with the locked limits in the folder
+beside its root, which the first clones lacked, so ``lock`` read N/A in
+``make signoff`` and in the first ``.ci/run`` (21 passed, 0 failed, 44 min
+4 s). The lock check was then run alone in the release clone, the release
+bars were run with it, and ``.ci/run`` was run again with it, in the results
+above.
+
+Summed over the gate-level runs of ``make signoff``, on a loaded machine,
+the simulator took 466 s on the final netlist and 110 s on the synthesized
+one (``test=config`` 200 s and 39 s).
+
+``make release-start`` then ran in the release clone as well, and rebuilt
+release 1.0 and made the 1.1 change on it from the current files with
+``release/1_1.patch`` taken back (8 min 11 s)::
+
+    fde.def: OK
+    fde.def: OK
+
+Not run: a top with the new views; the models were read back alone, as the
+views check reads them.

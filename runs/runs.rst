@@ -215,3 +215,12 @@ estimates.
      -
      -
      -
+   * - `release 1.3 <release_1_3.rst>`_
+     - f59b755, new checkout
+     - GDS, whole sign-off with the release 1.2 start, release bars, own checks, CI
+     - +9.7
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 12,097 cells, 3,036 macros

@@ -6,10 +6,10 @@ dual-polarized E-band carrier: a 2x2 matrix of complex taps per bin, adapted by
 block LMS, with cross-polar cancellation that follows the phase difference of
 the two polarizations' carrier loops, and 1024-QAM decision-directed carrier
 recovery of each polarization. It is one flat ASAP7 macro, `fde`, clocked at
-1.5 GHz, with ten SRAMs. The design is **signed off** at release 1.3: the
-flow rebuilt release 1.2, checked it by its md5s and buffered five outputs on
-it, and the whole sign-off of that layout ended `SIGNOFF PASS`, with the power
-goal and the frozen check judged
+1.5 GHz, with ten SRAMs. The design is **signed off** at release 1.3: `make
+signoff` rebuilt release 1.2, checked it by its md5s and buffered five
+outputs on it, and the whole sign-off ended `SIGNOFF PASS` at commit
+f59b755, with the power goal and the frozen check judged
 ([runs/release_1_3.rst](runs/release_1_3.rst)). The project's own checks
 passed on the same netlist. Figures that rest on the typical-only SRAM views
 (timing of paths through the SRAMs, power and static drop) are estimates.
@@ -19,10 +19,11 @@ passed on the same netlist. Figures that rest on the typical-only SRAM views
 Targets and results
 -------------------
 
-All figures come from the whole sign-off of the release 1.3 layout (flow of
-5468665) and bench (c449a80) that recorded `runs/signoff.csv`, and from the
-project's own checks on the same netlist ([runs/release_1_3.rst](runs/release_1_3.rst)); earlier
-releases' are in their own records. The layout picture is drawn from that layout's final
+All figures come from `make signoff` (the whole sign-off and the project's
+own checks) of release 1.3, commit f59b755, run from a new checkout, whose
+figures equal those of the run that recorded `runs/signoff.csv`
+([runs/release_1_3.rst](runs/release_1_3.rst)); earlier releases' are in
+their own records. The layout picture is drawn from that layout's final
 DEF.
 
 | target | limit | measured | checked by |
@@ -106,7 +107,7 @@ Releases
 | 1.0 | a441dce | first sign-off | placed and routed from synthesis, final DEF md5 5614c6c8 | `make signoff` and `--release` passed from a new checkout ([runs/release_1_0.rst](runs/release_1_0.rst)) |
 | 1.1 | e7e6715 | a waiting error block is stale at age 4 from its admission, whether or not its word 0 is held | release 1.0 changed by ECO: 39 cells added, 14 gates removed, nothing moved, final DEF md5 1ccbcd69 | `make signoff`, `--release` and `.ci/run` passed from new checkouts ([runs/release_1_1.rst](runs/release_1_1.rst)) |
 | 1.2 | 59ba6b9 | clock gates on rarely loaded registers and slower thresholds where the slack allows; no change of function | placed and routed anew on the floorplan, pins and power grid of release 1.1, which `make release-start` rebuilds and checks by its md5 | `make signoff`, `--release` and `.ci/run` from new checkouts ([runs/release_1_2.rst](runs/release_1_2.rst)) |
-| 1.3 | see [runs/release_1_3.rst](runs/release_1_3.rst) | a buffer of its own on each output whose net also drove a gate, so that the timing models agree with the block; a bench test of the refused-command counter; no change of function | release 1.2 with five buffers in place of fill, placement and clock tree kept, final DEF md5 fb3bdfb4 | `make signoff`, `--release` and `.ci/run` from new checkouts ([runs/release_1_3.rst](runs/release_1_3.rst)) |
+| 1.3 | f59b755 | a buffer of its own on each output whose net also drove a gate, so that the timing models agree with the block; a bench test of the refused-command counter; no change of function | release 1.2 with five buffers in place of fill, placement and clock tree kept, final DEF md5 fb3bdfb4 | `make signoff`, `--release` and `.ci/run` from new checkouts ([runs/release_1_3.rst](runs/release_1_3.rst)) |
 
 Release 1.3 changes neither the function nor the RTL. The flow runs the
 stages of release 1.2 unchanged, checks their result against the release
