@@ -37,12 +37,14 @@ global_route -start_incremental
 set master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
 set buffers {}
 set rewired {}
+set drivers [dict create]
 foreach bterm $shared {
     set net [$bterm getNet]
     set name port_buffer_[regsub -all {\W} [$bterm getName] _]
     set inner [odb::dbNet_create $block ${name}_in]
     set buffer [odb::dbInst_create $block $master $name]
     foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { dict set drivers $buffer [$iterm getInst] }
         $iterm disconnect
         $iterm connect $inner
     }
@@ -59,10 +61,7 @@ set fill_masters [fill_masters]
 set width [$master getWidth]
 set fill_removed {}
 foreach buffer $buffers {
-    set driver {}
-    foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
+    set driver [dict get $drivers $buffer]
     set box [$driver getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -105,11 +104,6 @@ set markers [route_changed_nets]
 
 # the database is written before extraction, which drops the router's patches
 save_stage port_buffers
-
-# cells of the start that are gone, for the frozen placement check
-set cells [open $stage_dir/removed_cells.txt w]
-puts $cells [join [lsort $fill_removed] \n]
-close $cells
 
 set after [check_extracted after]
 dict for {key value} $after { lappend summary_lines "after_$key $value" }

@@ -29,7 +29,7 @@ proc check_routed {tag} {
         dict set figures capacitance_failing [sta::max_capacitance_violation_count]
         dict set figures fanout_failing [sta::max_fanout_violation_count]
     }
-    puts "eco: $tag $figures"
+    puts "routed: $tag $figures"
     return $figures
 }
 

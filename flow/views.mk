@@ -132,29 +132,24 @@ VIEWS_SWAPPED := $(VIEWS_WORK)/swapped
 $(VIEWS_WORK)/%.lef: $(VIEWS_LEF) checks/views_mutants.py
 	python3 checks/views_mutants.py $* $< $@
 
-# a model whose early clock-to-output of sym_valid is 10 ps late at the slow corner
-$(VIEWS_WORK)/slow-output_ss.lib: $(word 1,$(VIEWS_LIBS)) checks/views_mutants.py
-	python3 checks/views_mutants.py slow-output $< $@
+# models with one arc moved at the slow corner and the fast model as it is: the early
+# clock-to-output of sym_valid 10 ps late (slow-output), the rising setup of td_valid
+# 10 ps more (moved-setup)
+VIEWS_LIB_MUTANTS := slow-output moved-setup
 
-$(VIEWS_WORK)/slow-output_ff.lib: $(word 2,$(VIEWS_LIBS))
+$(VIEWS_LIB_MUTANTS:%=$(VIEWS_WORK)/%_ss.lib): $(VIEWS_WORK)/%_ss.lib: $(word 1,$(VIEWS_LIBS)) checks/views_mutants.py
+	python3 checks/views_mutants.py $* $< $@
+
+$(VIEWS_LIB_MUTANTS:%=$(VIEWS_WORK)/%_ff.lib): $(VIEWS_WORK)/%_ff.lib: $(word 2,$(VIEWS_LIBS))
 	cp $< $@
 
-$(VIEWS_WORK)/slow-output_ports_%.tsv: $(VIEWS_WORK)/slow-output_%.lib $(VIEWS_LEF) $(VIEWS_WORK)/model_ports.sdc \
+define views_mutant_ports
+$(VIEWS_WORK)/$(1)_ports_%.tsv: $(VIEWS_WORK)/$(1)_%.lib $(VIEWS_LEF) $(VIEWS_WORK)/model_ports.sdc \
         $(FLOW_DIR)/views/model_ports.tcl $(FLOW_DIR)/views/port_times.tcl
-	$(call views_session,model_ports.tcl,slow-output_ports_$*.log,VIEWS_LEF=$(VIEWS_LEF) VIEWS_LIB=$< \
-	    VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_ports.sdc VIEWS_WORK=$(VIEWS_WORK) VIEWS_PORT_TIMES=$@)
-
-# a model whose setup of td_valid is 10 ps more at the slow corner
-$(VIEWS_WORK)/moved-setup_ss.lib: $(word 1,$(VIEWS_LIBS)) checks/views_mutants.py
-	python3 checks/views_mutants.py moved-setup $< $@
-
-$(VIEWS_WORK)/moved-setup_ff.lib: $(word 2,$(VIEWS_LIBS))
-	cp $< $@
-
-$(VIEWS_WORK)/moved-setup_ports_%.tsv: $(VIEWS_WORK)/moved-setup_%.lib $(VIEWS_LEF) $(VIEWS_WORK)/model_ports.sdc \
-        $(FLOW_DIR)/views/model_ports.tcl $(FLOW_DIR)/views/port_times.tcl
-	$(call views_session,model_ports.tcl,moved-setup_ports_$*.log,VIEWS_LEF=$(VIEWS_LEF) VIEWS_LIB=$< \
-	    VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_ports.sdc VIEWS_WORK=$(VIEWS_WORK) VIEWS_PORT_TIMES=$@)
+	$$(call views_session,model_ports.tcl,$(1)_ports_$$*.log,VIEWS_LEF=$(VIEWS_LEF) VIEWS_LIB=$$< \
+	    VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_ports.sdc VIEWS_WORK=$(VIEWS_WORK) VIEWS_PORT_TIMES=$$@)
+endef
+$(foreach mutant,$(VIEWS_LIB_MUTANTS),$(eval $(call views_mutant_ports,$(mutant))))
 
 # the block's required time of td_valid, as the check reads it, against the timer's own path
 VIEWS_PATH_PORT := td_valid
@@ -171,7 +166,7 @@ $(VIEWS_SWAPPED)/chains.tsv: $(VIEWS_NETLIST) $(VIEWS_STITCH) checks/swap_scan_l
 	$(call views_session,scan_table.tcl,scan_table_swapped.log,VIEWS_NETLIST=$(@D)/$(DESIGN_NAME).v VIEWS_SCAN_TABLE=$@)
 
 views-check-selftest: $(VIEWS_CHECK_DEPS) $(addprefix $(VIEWS_WORK)/,$(addsuffix .lef,$(VIEWS_LEF_MUTANTS))) \
-        $(foreach corner,ss ff,$(VIEWS_WORK)/slow-output_ports_$(corner).tsv $(VIEWS_WORK)/moved-setup_ports_$(corner).tsv \
+        $(foreach corner,ss ff,$(VIEWS_LIB_MUTANTS:%=$(VIEWS_WORK)/%_ports_$(corner).tsv) \
         $(VIEWS_WORK)/required_path_$(corner).log) $(VIEWS_SWAPPED)/chains.tsv
 	grep -h '^views: $(VIEWS_PATH_PORT) ' $(foreach corner,ss ff,$(VIEWS_WORK)/required_path_$(corner).log)
 	$(call views_selftest,missing-pin,FAIL lef: port clk is missing,--lef $(VIEWS_WORK)/missing-pin.lef $(VIEWS_GOOD_REST))
