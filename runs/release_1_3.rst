@@ -146,3 +146,10 @@ release 1.0 and made the 1.1 change on it from the current files with
 
 Not run: a top with the new views; the models were read back alone, as the
 views check reads them.
+
+After the release, 62bc8ce gave the views check's two bad models one set of
+rules, let the port_buffers stage keep each buffer's driver from the
+rewiring and drop a list that nothing read, and renamed the routed checks'
+log lines. Rebuilt, the final DEF and netlist are those of release 1.3 byte
+for byte, the release 1.2 start matches its md5s, and views-check, its
+selftest and check-selftest pass. The whole sign-off was not run again.
