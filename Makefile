@@ -87,6 +87,12 @@ RELEASE_START := $(BUILD_DIR)/start/$(TOP).def
 RELEASE_1_2_MD5 := release/1_2.md5
 RELEASE_1_2_DIR := $(BUILD_DIR)/port_buffers
 
+# release 1.3 layout, the start of sign-off's frozen check
+# The spares stage writes the database that it starts from, the final layout
+# of release 1.3, before its change, and both files must match the release.
+RELEASE_1_3_MD5 := release/1_3.md5
+RELEASE_1_3_DIR := $(BUILD_DIR)/spares
+
 include tools/tools.mk
 FLOW_BUILD := $(BUILD_DIR)
 -include flow/flow.mk
@@ -146,7 +152,8 @@ FINAL_CHECKS = \
 	"slvt=python3 checks/vt_share.py $(FINAL_DEF)" \
 	"scan=$(MAKE) check-scan SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v" \
 	"latency=$(MAKE) check-latency LATENCY_NETLIST=$(FINAL_DIR)/$(TOP).v" \
-	"views=$(MAKE) views views-check"
+	"views=$(MAKE) views views-check" \
+	"spares=$(MAKE) spare-check"
 
 # each own check once more on a bad input, which it must reject with its own message
 SELFTESTS = \
@@ -156,13 +163,32 @@ SELFTESTS = \
 	"latency-selftest=$(MAKE) check-latency-selftest" \
 	"floorplan-selftest=$(MAKE) floorplan-check-selftest" \
 	"views-selftest=$(MAKE) views-check-selftest" \
-	"equiv-selftest=$(MAKE) equiv-selftest"
+	"equiv-selftest=$(MAKE) equiv-selftest" \
+	"spares-selftest=$(MAKE) spare-check-selftest"
+
+# every cell of the final layout has each spare kind within SPARE_DISTANCE
+SPARE_CHECK_KINDS = $(foreach cell,$(SPARE_CELLS),$(firstword $(subst :, ,$(cell))))
+SPARE_CHECK = python3 checks/spare_distance.py $(1) --lef $(FINAL_LEFS) --kinds $(SPARE_CHECK_KINDS) \
+    --max-distance $(SPARE_DISTANCE)
+SPARE_FAULT_DEF := $(BUILD_DIR)/faults/spare_cluster/$(TOP).def
+
+.PHONY: spare-check spare-check-selftest
+spare-check: $(FINAL_DEF)
+	$(call SPARE_CHECK,$(FINAL_DEF))
+
+# the check must fail on a copy of the final DEF with one cluster taken out
+spare-check-selftest: $(FINAL_DEF)
+	mkdir -p $(dir $(SPARE_FAULT_DEF))
+	python3 tests/faults/drop_cluster.py $(FINAL_DEF) $(SPARE_FAULT_DEF) --cluster 12
+	$(call EXPECT_FAILURE,spares) --expect '^fault: [0-9]+ cells? ha(s|ve) no [a-z0-9]+ within' \
+	    --expect '^spare distance: FAIL$$' $(call SPARE_CHECK,$(SPARE_FAULT_DEF))
 
 # the whole sign-off, then the project's own checks of what it does not measure
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(BUILD_DIR)/final_report/summary.txt
 	signoff run signoff/$(TOP).toml
 	python3 checks/run_steps.py --log-dir $(BUILD_DIR)/own-checks --pending $(PENDING) \
 	    "release-1.2=cd $(RELEASE_1_2_DIR) && md5sum -c $(CURDIR)/$(RELEASE_1_2_MD5)" \
+	    "release-1.3=cd $(RELEASE_1_3_DIR) && md5sum -c $(CURDIR)/$(RELEASE_1_3_MD5)" \
 	    "reset-x=$(MAKE) check-reset-x" \
 	    "floorplan=$(MAKE) floorplan-check" \
 	    $(if $(ECO_PATCHES),"frozen-list=$(MAKE) frozen-check") \

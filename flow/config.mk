@@ -99,6 +99,17 @@ export RECOVER_STEPS    ?= SL L L R
 export RECOVER_SETUP_MARGIN ?= 10
 export RECOVER_HOLD_MARGIN ?= 8
 
+# spares
+# Clusters of spare cells on a diamond lattice, whose Manhattan circles of
+# SPARE_LATTICE um cover the core, and more at the macros' edges, until every
+# cell has each kind within SPARE_DISTANCE um. Cells are KIND:MASTER:COUNT of
+# one cluster, of threshold SPARE_VT.
+export SPARE_CELLS      ?= nand2:NAND2x1:2 nor2:NOR2x1:2 inv:INVx1:2 buf:BUFx4f:1 aoi21:AOI21x1:1 \
+                           oai21:OAI21x1:1 xor2:XOR2x1:1 dff:SDFHx1:1 hold:HB1xp67:1 tielo:TIELOx1:1 tiehi:TIEHIx1:1
+export SPARE_VT         ?= L
+export SPARE_LATTICE    ?= 16
+export SPARE_DISTANCE   ?= 20
+
 # eco
 # Slew and load are repaired to 10% inside their limits and setup to the margin
 # of the clock tree stage. Hold is mended on the extracted wires wherever it is

@@ -13,12 +13,12 @@ KLAYOUT       ?= klayout
 export FLOW_DIR FLOW_SDC
 
 FLOW_STAGES   := floorplan pins macros tapcells pdn scan_swap global_place scan_stitch detail_place \
-                 cts groute fill droute recover eco port_buffers
-TREE_STAGES   := groute fill droute recover eco port_buffers eco_change final final_report
+                 cts groute fill droute recover eco port_buffers spares
+TREE_STAGES   := groute fill droute recover eco port_buffers spares eco_change final final_report
 CONFIG_SETTINGS := $(shell sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' $(FLOW_DIR)/config.mk)
 
 # the eco settings stamp the eco and eco_change stages alone, so that a change of them reruns nothing before them
-FLOW_SETTINGS := $(filter-out ECO_% RECOVER_%,$(CONFIG_SETTINGS))
+FLOW_SETTINGS := $(filter-out ECO_% RECOVER_% SPARE_%,$(CONFIG_SETTINGS))
 eco_settings  := $(filter ECO_%,$(CONFIG_SETTINGS))
 recover_settings := $(filter RECOVER_%,$(CONFIG_SETTINGS))
 eco_files     := $(ECO_EDITS)
@@ -46,7 +46,8 @@ droute_input       := $(FLOW_BUILD)/fill/fill.odb
 recover_input      := $(FLOW_BUILD)/droute/droute.odb
 eco_input          := $(FLOW_BUILD)/recover/recover.odb
 port_buffers_input := $(FLOW_BUILD)/eco/eco.odb
-final_input        := $(if $(ECO_START_DB),$(FLOW_BUILD)/eco_change/eco_change.odb,$(FLOW_BUILD)/port_buffers/port_buffers.odb)
+spares_input       := $(FLOW_BUILD)/port_buffers/port_buffers.odb
+final_input        := $(if $(ECO_START_DB),$(FLOW_BUILD)/eco_change/eco_change.odb,$(FLOW_BUILD)/spares/spares.odb)
 final_report_input := $(FLOW_BUILD)/final/$(DESIGN_NAME).odb
 final_report_sdc   := $(SHIFT_SDC)
 
@@ -63,6 +64,9 @@ place_report_scripts := region_density.py feed_points.py
 eco_scripts        := routed_checks.tcl
 port_buffers_scripts := routed_checks.tcl
 port_buffers_settings := ECO_HOLD_MARGIN
+spares_scripts     := routed_checks.tcl clock_leaves.tcl
+spares_settings    := ECO_HOLD_MARGIN
+spares_files       := $(FLOW_BUILD)/spares/plan.tsv
 
 # a stage reruns when the content of its inputs or of the settings changes,
 # not their dates, so a stamp is rewritten only when its sum differs.
@@ -77,7 +81,7 @@ $(FLOW_BUILD)/$(1)/inputs.md5: $($(1)_input) flow-force
 endef
 
 # stages behind the clock tree time it as built
-flow_env = STAGE_INPUT=$($(1)_input) STAGE_DIR=$(FLOW_BUILD)/$(1) \
+flow_env = STAGE_INPUT=$($(1)_input) STAGE_DIR=$(FLOW_BUILD)/$(1) SPARE_PLAN=$(FLOW_BUILD)/spares/plan.tsv \
     $(if $(filter $(1),$(TREE_STAGES)),CLOCK_TREE_BUILT=1)
 
 define flow_stage
@@ -90,6 +94,22 @@ $(1): $(FLOW_BUILD)/$(1)/$(1).odb
 endef
 $(foreach stage,$(FLOW_STAGES) place_report eco_change final final_report,$(eval $(call flow_stamp,$(stage))))
 $(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(stage))))
+
+# spare clusters on the fill of the released layout
+# The plan is made from the database's DEF, which holds the same layout.
+spare_settings := $(filter SPARE_%,$(CONFIG_SETTINGS))
+
+$(FLOW_BUILD)/spares/plan_inputs.md5: $(FLOW_BUILD)/port_buffers/port_buffers.odb flow-force
+	@mkdir -p $(@D)
+	@{ cat $(FLOW_BUILD)/port_buffers/port_buffers.def $(FLOW_DIR)/plan_spares.py ; \
+	   echo '$(foreach v,$(spare_settings),$(v)=$($(v)))' ; } | md5sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_BUILD)/spares/plan.tsv: $(FLOW_BUILD)/spares/plan_inputs.md5
+	python3 $(FLOW_DIR)/plan_spares.py $(FLOW_BUILD)/port_buffers/port_buffers.def --lef $(FINAL_LEFS) \
+	    --cells $(SPARE_CELLS) --vt $(SPARE_VT) --lattice $(SPARE_LATTICE) --distance $(SPARE_DISTANCE) \
+	    --plan $@
+$(FLOW_BUILD)/spares/inputs.md5: $(FLOW_BUILD)/spares/plan.tsv
 
 $(FLOW_BUILD)/place_report/timing.rpt: $(FLOW_BUILD)/place_report/inputs.md5
 	@mkdir -p $(FLOW_BUILD)/place_report

@@ -27,6 +27,7 @@ VIEWS_SDCS    := $(VIEWS_DIR)/$(DESIGN_NAME).sdc $(VIEWS_DIR)/$(DESIGN_NAME)_shi
 VIEWS_CHAINS  := $(VIEWS_DIR)/$(DESIGN_NAME)_chains.tsv
 VIEWS_FILES   := $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_LIBS) $(VIEWS_SPEFS) $(VIEWS_SDCS) $(VIEWS_CHAINS)
 VIEWS_STITCH  ?= $(PLACE_BUILD)/scan_stitch/chains.tsv
+VIEWS_SPARES  := $(VIEWS_DIR)/$(DESIGN_NAME)_spares.tsv $(VIEWS_DIR)/$(DESIGN_NAME)_clock_leaves.tsv
 
 # $(1) script, $(2) log, $(3) settings of the session
 define views_session
@@ -38,7 +39,7 @@ endef
 
 # a placed layout has no gds yet
 .PHONY: views views-check views-check-selftest
-views: $(VIEWS_FILES) $(if $(filter routed,$(VIEWS_LAYOUT)),$(VIEWS_DIR)/$(DESIGN_NAME).gds)
+views: $(VIEWS_FILES) $(if $(filter routed,$(VIEWS_LAYOUT)),$(VIEWS_DIR)/$(DESIGN_NAME).gds $(VIEWS_SPARES))
 
 # abstract and scan netlist
 $(VIEWS_LEF) $(VIEWS_NETLIST) &: $(VIEWS_DB) $(FLOW_DIR)/views/abstract.tcl
@@ -79,6 +80,11 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc: $(VIEWS_SHIFT_SDC) $(VIEWS_CONSTRAINT_DEP
 $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(VIEWS_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
+
+# the tables of spares and clock leaves that the spares stage writes
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.tsv: $(FLOW_BUILD)/spares/spares.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_BUILD)/spares/$*.tsv $@
 
 # port times of the block with its own parasitics, and of each model read back as the top reads it
 $(VIEWS_WORK)/block_ports_%.tsv: $(VIEWS_DB) $(VIEWS_WORK)/timing_model.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef \
