@@ -56,3 +56,7 @@ include tools/equiv.mk
 define simulate_dump
 	$(SIM_RUN) --threads $(THREADS) --seed 1 --top $(1) -vcd $(4) +vcd_arrays $(2) $(5) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
 endef
+
+# a cone of a change in metal alone, mapped onto the spare cells' masters
+# The caller appends the cone's Verilog, its top, the netlist to write and the cells that may be used.
+MAP_CONE = MAP_CONE_LIBS="$(LIBS_LVT_SS)" $(SYNTH) tools/map_cone.tcl
