@@ -466,3 +466,85 @@ check-latency-selftest: $(FINAL_DIR)/$(TOP).v
 	    $(MAKE) --no-print-directory check-latency LATENCY_NETLIST=$(LATENCY_FAULT_NETLIST)
 	$(call EXPECT_FAILURE,latency-log) --expect '^latency: FAIL, bench verdict: BENCH FAIL, error_path_cycles over$$' \
 	    python3 checks/latency_figures.py $(GATE_DIR)/latency-error_stages/sim.log --limits signoff/$(TOP).limits.toml
+
+# change in metal alone, on the spare cells of the released layout
+# The patches of the change stand in eco/proof/, out of ECO_PATCHES, since the
+# change is never made in rtl/. They are applied to a copy of the tracked files,
+# whose synthesis gives the cones to copy and the reference of its sign-off.
+METAL_ECO_PATCHES := $(sort $(wildcard eco/proof/*.patch))
+METAL_ECO_DIR := $(BUILD_DIR)/metal_eco
+METAL_ECO_TREE := $(METAL_ECO_DIR)/tree
+METAL_ECO_STAGING := $(METAL_ECO_DIR)/tree.new
+METAL_ECO_SYNTH := $(METAL_ECO_TREE)/$(SYNTH_NETLIST)
+METAL_ECO_DB := $(METAL_ECO_DIR)/metal_eco.odb
+METAL_ECO_CHECKS := lock,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,drc,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+METAL_ECO_PREFIX := u_packet.metal_eco
+
+.PHONY: metal-eco metal-eco-signoff metal-eco-checks
+
+$(METAL_ECO_SYNTH): FORCE
+	$(if $(METAL_ECO_PATCHES),,$(error eco/proof holds no patch))
+	rm -rf $(METAL_ECO_STAGING)
+	mkdir -p $(METAL_ECO_STAGING) $(METAL_ECO_TREE)
+	git ls-files -z | tar -c --null -T - | tar -x -C $(METAL_ECO_STAGING)
+	$(foreach patch,$(METAL_ECO_PATCHES),patch -s -p1 -d $(METAL_ECO_STAGING) < $(patch) &&) true
+	rsync -rlpc --delete --exclude=/build $(METAL_ECO_STAGING)/ $(METAL_ECO_TREE)/
+	rm -rf $(METAL_ECO_STAGING)
+	$(MAKE) -C $(METAL_ECO_TREE) synth THREADS=$(THREADS)
+
+# the patched design as sign-off reads it from the project's root
+$(METAL_ECO_DIR)/design.json: $(METAL_ECO_SYNTH)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); prefix = sys.argv[2] + "/"; \
+	    design["files"] = [prefix + path for path in design["files"]]; \
+	    design["bench"]["files"] = [prefix + path for path in design["bench"]["files"]]; \
+	    design["bench"]["data"] = [prefix + path for path in design["bench"]["data"]]; \
+	    json.dump(design, open(sys.argv[3], "w"), indent=2)' $(METAL_ECO_TREE)/design.json $(METAL_ECO_TREE) $@
+
+$(METAL_ECO_DIR)/edits.tcl: $(METAL_ECO_SYNTH) $(SYNTH_NETLIST) $(FINAL_DIR)/$(TOP).v $(FLOW_DIR)/eco_patch.py \
+        $(FLOW_DIR)/spare_map.py tools/map_cone.tcl
+	python3 $(FLOW_DIR)/eco_patch.py --old $(SYNTH_NETLIST) --new $(METAL_ECO_SYNTH) --layout $(FINAL_DIR)/$(TOP).v \
+	    --lef $(FLOW_LEFS) --liberty $(ECO_LIBERTY) --prefix $(METAL_ECO_PREFIX) \
+	    --spares $(BUILD_DIR)/spares/spares.tsv --def $(FINAL_DEF) --mapper '$(MAP_CONE)' \
+	    --tcl $@ --report $(METAL_ECO_DIR)/patch.txt
+
+$(METAL_ECO_DB): $(METAL_ECO_DIR)/edits.tcl $(FINAL_DIR)/$(TOP).odb $(FLOW_DIR)/metal_eco.tcl $(FLOW_DIR)/routed_checks.tcl
+	$(call flow_env,final) STAGE_INPUT=$(FINAL_DIR)/$(TOP).odb STAGE_DIR=$(METAL_ECO_DIR) \
+	    ECO_EDITS=$(METAL_ECO_DIR)/edits.tcl SCAN_CHAIN_TABLE=$(PLACE_BUILD)/scan_stitch/chains.tsv \
+	    $(PNR) $(FLOW_DIR)/metal_eco.tcl > $(METAL_ECO_DIR)/metal_eco.log 2>&1 \
+	    || { tail -n 40 $(METAL_ECO_DIR)/metal_eco.log ; exit 1 ; }
+
+$(METAL_ECO_DIR)/$(TOP).gds: $(METAL_ECO_DB) $(FLOW_DIR)/merge_gds.py
+	$(KLAYOUT) -zz -r $(FLOW_DIR)/merge_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd def_file=$(METAL_ECO_DIR)/metal_eco.def -rd lefs="$(FINAL_LEFS)" -rd gds="$(FINAL_CELL_GDS)" \
+	    -rd top=$(TOP) -rd allow_empty='fake.*' -rd out=$(METAL_ECO_DIR)/$(TOP).tmp.gds \
+	    > $(METAL_ECO_DIR)/merge_gds.log 2>&1 || { tail -n 20 $(METAL_ECO_DIR)/merge_gds.log ; exit 1 ; }
+	mv $(METAL_ECO_DIR)/$(TOP).tmp.gds $@
+
+metal-eco: $(METAL_ECO_DIR)/$(TOP).gds $(METAL_ECO_DIR)/design.json
+
+# sign-off of the change on its own configuration, and the project's checks of it
+metal-eco-signoff: metal-eco
+	signoff run signoff/metal_eco.toml --only $(METAL_ECO_CHECKS) --out $(METAL_ECO_DIR)/signoff
+
+metal-eco-checks: metal-eco
+	python3 checks/run_steps.py --log-dir $(METAL_ECO_DIR)/checks --pending $(PENDING) \
+	    "scan=$(MAKE) check-scan SCAN_NETLIST=$(METAL_ECO_DIR)/$(TOP).v SCAN_CHAIN_TABLE=$(METAL_ECO_DIR)/chains.tsv" \
+	    "reset-x=$(MAKE) -C $(METAL_ECO_TREE) check-reset-x THREADS=$(THREADS)" \
+	    "reset-x-selftest=$(MAKE) metal-eco-reset-selftest" \
+	    "views=$(MAKE) views views-check VIEWS_DB=$(METAL_ECO_DB) VIEWS_DIR=$(METAL_ECO_DIR)/views \
+	        VIEWS_GDS=$(METAL_ECO_DIR)/$(TOP).gds VIEWS_STITCH=$(METAL_ECO_DIR)/chains.tsv"
+
+# the reset check of the copy must fail once the new register's reset is taken out
+METAL_ECO_UNRESET := $(METAL_ECO_DIR)/unreset
+
+.PHONY: metal-eco-reset-selftest
+metal-eco-reset-selftest: $(METAL_ECO_SYNTH)
+	rm -rf $(METAL_ECO_UNRESET)
+	mkdir -p $(METAL_ECO_UNRESET)
+	cp -r $(METAL_ECO_TREE)/rtl $(METAL_ECO_UNRESET)/rtl
+	sed -i "/^ *refused   <= 1'b0;/d" $(METAL_ECO_UNRESET)/rtl/fde_packet.sv
+	! cmp -s $(METAL_ECO_UNRESET)/rtl/fde_packet.sv $(METAL_ECO_TREE)/rtl/fde_packet.sv
+	$(call EXPECT_FAILURE,reset-x-unreset) --status 2 --search $(METAL_ECO_UNRESET)/sim.log \
+	    --expect 'status read, eq_x_i is [01]*x' --expect 'reset-x: fail, [0-9]+ errors' \
+	    $(MAKE) --no-print-directory -C $(METAL_ECO_TREE) check-reset-x THREADS=$(THREADS) \
+	    RESET_X_RTL=$(CURDIR)/$(METAL_ECO_UNRESET)/rtl RESET_X_DIR=$(CURDIR)/$(METAL_ECO_UNRESET)

@@ -8,7 +8,7 @@ testbench and documents of the project always describe the latest release,
 and each change is also kept here as a patch of the RTL, so that the layout
 that a change starts from can be rebuilt.
 
-Release 1.2 changes no function. It adds clock gates and is synthesized,
+Releases 1.2 to 1.4 change no function. Release 1.2 adds clock gates and is synthesized,
 placed and routed anew on the same floorplan, pins and power grid, so the
 Makefile sets ``ECO_PATCHES`` empty and the ECO stages below build nothing
 in the current tree. They run in the copy of release 1.1 that ``make
@@ -30,6 +30,63 @@ again.
      - ``001_stale_wait.patch``
      - a waiting error block is stale at age 4 counted from its admission,
        whether or not its word 0 is held (Tap update rules, rule 2)
+
+Changes in metal alone
+----------------------
+
+From release 1.4 the layout holds spare cells, and a fix can be made in the
+metal layers alone. ``eco/proof/`` holds the patches of one such change,
+which was made to prove the method and is never applied to ``rtl/``: a sticky
+flag that records a refused command, cleared with the refused count and read
+back as bit 3 of STATUS (``001_sticky_refused.patch``), and a STATUS read in
+the four-state reset check that requires its data to be known
+(``002_status_read_after_reset.patch``). These patches stand apart from
+``ECO_PATCHES`` (``eco/*.patch``), which ``make eco-start`` takes back from the
+tracked RTL with ``patch -R``: taken back from files that never held them,
+they would fail or change the RTL.
+
+``make metal-eco`` copies the tracked files into
+``build/fde/metal_eco/tree``, applies the patches of ``eco/proof`` there and
+synthesizes the copy. ``eco_patch.py`` then runs in its metal-only mode
+(``--spares``):
+
+#. Registers that the new synthesis adds are paired with free spare flops,
+   each the nearest to the cells that the register reads and feeds, and the
+   pairs join the boundary. Every other register must match.
+#. An endpoint has changed if its simulated values differ or if its new cone
+   reads an added register, since random patterns rarely reach a decode of
+   a new bit.
+#. Cones are copied down to layout nets of equal structure or of equal values
+   on 16,384 patterns (or of complement values, read through an inverter). A
+   read of an input is taken behind its input buffer, and a read of an output
+   with a port buffer on the driver's side of that buffer.
+#. The copied gates are mapped onto the spare kinds by synthesis
+   (``MAP_CONE``, ``tools/``), and each mapped gate takes the nearest free
+   spare of its kind.
+#. Gates of the layout that the change leaves without loads get their inputs
+   tied to the nearest tie-low cell.
+
+``flow/metal_eco.tcl`` applies these edits on the release 1.4 final
+database. It joins each paired spare flop to a leaf of the clock tree under
+the clock gate that the register has in the new synthesis, or the ungated
+tree: a leaf within ``SPARE_DISTANCE`` (20 um) of the spare whose clock
+arrives within 10 ps at FF of the mean arrival at the registers that the new
+one reads and feeds, and among those the one with the most hold slack over
+its sinks. It stitches the spare flop into the nearest link of a chain
+between two flops whose clocks arrive within 10 ps of its own, and writes the
+new chain table. Only the changed nets are routed again. The stage fails on
+a setup, hold, slew or capacitance violation that the start did not have, on
+a router marker, and on any cell added, removed, moved or resized.
+
+``make metal-eco-signoff`` signs the change off with ``signoff/metal_eco.toml``
+against the patched RTL and its synthesis, with the base layers, ports, pins,
+pin order, outline and M8 to M9 of the release 1.4 layout frozen. ``make
+metal-eco-checks`` shifts the chains of the changed netlist with the new
+chain table, runs the reset check of the patched copy and makes its selftest
+(the new register's reset taken out must fail it), and writes and checks the
+views of the changed layout. The bench and the mutants describe the released
+function and are not run on the change. Its record is the Metal-only change
+record in ``runs/``.
 
 Start layout
 ------------

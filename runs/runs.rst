@@ -224,3 +224,21 @@ estimates.
      - 0
      - 0
      - 12,097 cells, 3,036 macros
+   * - `spare cells <spare_cells.rst>`_
+     - 81d3d43, on the release 1.3 final database
+     - spares stage, whole sign-off
+     - +9.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 12,188 cells, 3,036 macros
+   * - `metal-only change <metal_eco_proof.rst>`_
+     - 81d3d43 with the metal-only stage, patches of ``eco/proof``
+     - metal-only stage, sign-off of the change, own checks
+     - +9.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 12,188 cells, 3,036 macros
