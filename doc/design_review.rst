@@ -11,7 +11,8 @@ stale-wait fault of release 1.0 and the work plan of release 1.1 that fixes
 it. Cases P1 to P5 concern the work plan of release 1.2, which lowers the
 power on the workload and the leakage at SS. Cases V1 to V6 concern the work
 plan of release 1.3, which mends the timing models and adds tests for the
-mutants that survived release 1.2.
+mutants that survived release 1.2. Cases W1 to W9 concern the work plan of
+release 1.4, which places spare cells and proves a change in metal alone.
 
 .. list-table::
    :header-rows: 1
@@ -398,6 +399,102 @@ mutants that survived release 1.2.
        that every path from ``td_valid`` passes.
      - both paths side by side in the Timing models record; ``make
        views-check`` within 0.95 ps on every input
+   * - W1
+     - A spare flop on the nearest leaf may sit behind another unit's clock
+       gate (113 gates, leaves of up to 40 sinks). A new control bit on a
+       leaf under an update-lane gate loads only when that group loads, so
+       ``equiv``, which proves gates as enables, fails, and the top would be
+       told a wrong rule for spare flops.
+     - high
+     - The spare joins a leaf under the gate that the new register has in
+       the patched synthesis, or the ungated tree. The views list every leaf
+       with the gate above it (``fde_clock_leaves.tsv``), and the integration
+       notes state the rule.
+     - Metal-only change record: gate ``none``, leaf
+       ``clknet_leaf_113_clk`` of the ungated tree; ``equiv`` on
+       ``signoff/metal_eco.toml``
+   * - W2
+     - Hold at FF was 6.8 ps against the 5.5 ps kept. A new clock pin and up
+       to 20 um of wire make a leaf later at every sink, and the stock delay
+       cells are barred by the flow's dont-use list, so nothing could mend
+       hold after a change.
+     - medium
+     - Each cluster holds a ``HB1xp67`` hold buffer, freed for the spares
+       alone. The stage takes, among the legal leaves, the one with the most
+       hold slack, and records hold over its sinks before and after.
+     - Metal-only change record: leaf hold 19.7 ps before and 19.5 ps after
+       at FF; sign-off hold at FF on the change's configuration
+   * - W3
+     - About 800 spares with constant, unread outputs meet the logic checks;
+       the frozen check counts every cell with a clock pin as a sink of the
+       tree, and the equivalence checker may refuse unread cells.
+     - low
+     - ``structure`` needs no entry for tied spares. ``clock_tree`` excepts
+       ``spare_*_dff_*`` with its reason in ``signoff/frozen.toml``. The
+       equivalence checker needed no setting (``tools/README.rst``).
+     - ``structure``, ``frozen`` and ``equiv`` in ``make signoff``; CI's
+       equivalence proof of the final netlist (equivalent)
+   * - W4
+     - The Makefile takes back every ``eco/*.patch`` from the tracked RTL with
+       ``patch -R`` when a change by ECO is next made. The proof's change is
+       never in ``rtl/``, so that reverse would fail or change the RTL.
+     - medium
+     - The proof's patches stand in ``eco/proof/``, out of that list, and
+       ``eco/README.rst`` says so.
+     - ``make eco-start`` unchanged (Release 1.4 record)
+   * - W5
+     - The spares stage had no run-time bound, and CI already took 45.7 min
+       against its aim of 30. About 800 tie nets routed on the whole block
+       could cost a plain detailed route at every CI run.
+     - medium
+     - A budget of 3 minutes for the stage, tie cells inside each cluster so
+       that tie nets stay short, one incremental route of the tie nets only.
+     - spares stage log (20 s, plan 7 s) and the CI time in the Release 1.4
+       record
+   * - W6
+     - The cone builder of release 1.1 stops when the two syntheses hold
+       different registers, and a cone that reads the new bit has no
+       counterpart. A whole synthesis restricted to the spare kinds would
+       match no old cone, so every cone would be copied back to registers.
+     - high
+     - Each added register is paired with a chosen spare flop as part of the
+       boundary. Cones come from the ordinary synthesis, and only the copied
+       gates are mapped onto the spare kinds.
+     - Metal-only change record: pairing, 9 cells copied, 25 spare gates
+   * - W7
+     - A used spare flop would leave the block without full scan, and no
+       check would see it: the floorplan check counts unchained flops on the
+       placed DEF, ``check-scan`` shifts the committed chain table, and
+       ``check-reset-x`` reads ``rtl/`` alone.
+     - medium
+     - The used spare is stitched into the nearest chain link in metal with a
+       new chain table. The proof runs ``check-scan`` with it and
+       ``check-reset-x`` on the patched copy, whose bench reads STATUS after
+       reset, with a selftest that takes the new reset out. The integration
+       notes state that idle spares are outside the chains.
+     - Metal-only change record: ``scan`` (chain 6 of 926 flops),
+       ``reset-x`` and ``reset-x-selftest``
+   * - W8
+     - For an ungated bit the candidate leaves span the whole core, so the
+       stage could run a clock stub across the die whose slew and skew to
+       the new register's neighbours nothing judges.
+     - medium
+     - Candidates lie within 20 um of the spare. Among them, leaves whose
+       clock arrives within 10 ps at FF of the mean arrival at the registers
+       that the new one reads and feeds are kept, and the new register's
+       setup, hold and clock slew are reported and judged by sign-off.
+     - Metal-only change record; sign-off timing and slew on the change's
+       configuration
+   * - W9
+     - The builder reuses a layout net by name and stepped behind a buffer
+       only for inputs. After the port_buffers stage the nets of
+       ``td_ready``, ``eq_valid`` and three ``sym_x_i`` bits hold only the port
+       and its buffer, so a gate of a change could land there and bring back
+       the setup difference of release 1.3, and the proof ran no views check.
+     - medium
+     - A read of a buffered output is taken on the driver's side of its
+       buffer. The proof runs ``make views`` and ``make views-check``.
+     - Metal-only change record: ``views`` check of the changed layout
 
 Tags, ages and counts
 ---------------------

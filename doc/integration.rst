@@ -195,6 +195,76 @@ margin on them. A top timed with the release 1.2 models must take the
 release 1.3 ones, since those five outputs are now later than the release
 1.2 models give.
 
+Release 1.4
+-----------
+
+Release 1.4 changes no function and no port. It places 62 clusters of spare
+cells (868 cells) on fill of the release 1.3 layout, with every other cell,
+the clock tree, the pins and the power grid kept (sign-off's frozen check),
+so that a later fix of a control unit can be made in the metal layers alone
+and the top keeps its base layers. The netlist handed over holds the spares,
+so the top's own equivalence check and test coverage see them: every spare
+input is tied to a tie cell of its cluster and every spare output is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - against release 1.3
+   * - ``fde.lef``, ``fde_chains.tsv``
+     - unchanged
+   * - ``fde.sdc``, ``fde_shift.sdc``
+     - the same budgets; the register at the mean clock arrival, from which
+       they count, is now ``u_update_x.u_rotate.negative_c3[3]`` (release
+       1.3: ``u_tapf_x.wr_addr_q[0]``)
+   * - ``fde.gds``, ``fde.v``, SPEF
+     - 868 spare cells in place of fill and their 124 tie nets; 64 nets of the
+       block routed again around them
+   * - ``fde_ss.lib``, ``fde_ff.lib``
+     - the same pins and arcs; read back as the top reads them, no port's
+       time moved by more than 1.8 ps at SS (the setup of ``scan_in[5]``) or
+       0.8 ps at FF
+   * - ``fde_spares.tsv``, ``fde_clock_leaves.tsv``
+     - new
+
+Each cluster holds two each of ``NAND2x1``, ``NOR2x1`` and ``INVx1``, and one
+each of ``AOI21x1``, ``OAI21x1``, ``XOR2x1``, ``BUFx4f``, ``HB1xp67`` (a hold
+buffer), ``SDFHx1`` (a scan flop), ``TIELOx1`` and ``TIEHIx1``, all LVT
+(Specification, Spare cells). Every cell of the block has each kind within 20
+um. The leakage at SS rose by 0.01 mW to 2.16 mW, and the power on the
+workload is 130.45 mW against 130.449 mW (both estimates, typical-only SRAM
+views).
+
+A change in metal alone is made and judged as follows, and ``make metal-eco``
+does it for a patch of the RTL in ``eco/proof/``:
+
+#. The patched RTL is synthesized as usual, and the cones of the endpoints
+   that changed are copied down to nets that the layout holds already.
+#. Each register that the change adds takes a spare flop, and the copied
+   gates are mapped onto the spare kinds, each gate onto the nearest free
+   spare of its kind. A read of an output with a port buffer
+   (``td_ready``, ``eq_valid``, ``sym_x_i[3]``, ``[7]``, ``[8]``) is taken on
+   the driver's side of the buffer, so that no gate lands on a port net.
+#. A spare flop joins a leaf net of the clock tree under the clock gate that
+   the new register has in the synthesis, or a leaf of the ungated tree if
+   it has none, since a bit behind another gate loads only when that gate's
+   group does. ``fde_clock_leaves.tsv`` lists the leaves by gate. The leaf
+   lies within 20 um of the spare, and its clock arrives within 10 ps of the
+   registers that the new one reads and feeds.
+#. The spare flop is stitched into the nearest link of a chain, and the chain
+   table is written again.
+#. Only spare pins and tie nets are connected; no cell is added, removed,
+   moved or resized. Gates that the change leaves without loads get their
+   inputs tied low. Only the changed nets are routed again.
+#. The change is signed off on its own configuration against the patched
+   RTL, with the base layers, ports, pins, pin order, outline and upper grid
+   of the released layout frozen, and its scan chains, reset values and views
+   are checked (Metal-only change record in ``runs/``).
+
+A change that uses a spare flop adds a scan flop to one chain, so its length
+and inversion count in ``fde_chains.tsv`` change, and the views of that
+change must be taken.
+
 Configuration
 -------------
 
@@ -408,13 +478,16 @@ Scan
 
 Full scan, with 16 chains of 925 flops (926 in chains 7 and 15), each from
 ``scan_in[k]`` to ``scan_out[k]`` on the north edge. ``scan_en`` selects the
-scan input of every flop and is the test enable of every clock gate, so all
+scan input of every functional flop and is the test enable of every clock
+gate, so all
 clocks run while it is high. It must be low in operation, where the top holds
 it by case analysis, and may change only with the clock stopped or in shift
 at 200 MHz or slower, where it is timed to 40% of the period. Each chain
 inverts once per flop. ``fde_chains.tsv`` beside the hand-off netlist gives
 each chain's ports, length, first and last flop and inversion count (see
-Views).
+Views). The 62 spare flops are outside the chains: their scan inputs, scan
+enables and clocks are tied low. The top's test coverage counts them as
+untestable until a change in metal alone stitches one into a chain.
 
 Views
 -----
@@ -468,6 +541,15 @@ extraction.
        clocks
      - the timer, from the SS parasitics
      - SS
+   * - ``fde_spares.tsv``
+     - every spare cell: name, kind, master, cluster and centre
+     - the spares stage
+     - none
+   * - ``fde_clock_leaves.tsv``
+     - every leaf net of the clock tree with the clock gate above it
+       (``none`` for the ungated tree), its number of sinks and their centre
+     - the spares stage
+     - none
 
 Abstract
 ~~~~~~~~
