@@ -6,7 +6,8 @@ prove the method, with its own sign-off configuration. The change stands only
 in ``eco/proof/`` and never in ``rtl/``, the model, the bench or the released
 layout. This record covers the run at the working build of the release 1.4
 layout (final DEF md5 de0463d5), with the files of commit 81d3d43 and the
-metal-only stage of the commit that follows it.
+metal-only stage of the commit that follows it, and its repetition from a
+new checkout of release 1.4.
 
 The change
 ----------
@@ -140,6 +141,13 @@ patched RTL. A separate run of lock, macros, grid, sdc and exceptions on the
 same configuration passed (5 passed); the Makefile now runs them, with size
 and crossings, in the one configuration run.
 
+From a new checkout of release 1.4 (f8bdafb), ``make metal-eco`` gave the
+same edits and a changed DEF equal to this run's byte for byte (md5
+a7180eec), ``make metal-eco-checks`` passed its four steps, and ``make
+metal-eco-signoff`` with the whole list printed, in 23 min 47 s::
+
+    SIGNOFF PARTIAL metal_eco (not signed off): 21 passed; not run: design, bench, coverage, mutants, gatesim, antenna, power, ir, rebuilt, levels, goals, faults, record
+
 Own checks
 ----------
 
@@ -163,6 +171,7 @@ function, and the reference model does not know the new bit: the first
 version of the change failed the bench's random runs at STATUS reads with
 bit 3 set, and the final version was not run on the bench. No hold cell of
 the clusters was needed. Power and drop were not judged, since the spares that the
-change uses switch only with commands. The run time of the proof, about 31
-minutes with its sign-off, stays outside CI, beside the 28 to 50 minutes of
-``make signoff``.
+change uses switch only with commands. The proof took 30 min 10 s from a new
+checkout of release 1.4 (6 min 23 s to make and check the change, 23 min 47
+s for its sign-off) and stays outside CI, beside the 57 min 32 s of ``make
+signoff`` there.

@@ -242,3 +242,12 @@ estimates.
      - 0
      - 0
      - 12,188 cells, 3,036 macros
+   * - `release 1.4 <release_1_4.rst>`_
+     - f8bdafb, new checkout
+     - GDS, whole sign-off with the release 1.3 start, release bars, own checks, CI, metal-only change
+     - +9.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 12,188 cells, 3,036 macros

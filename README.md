@@ -9,7 +9,7 @@ recovery of each polarization. It is one flat ASAP7 macro, `fde`, clocked at
 1.5 GHz, with ten SRAMs. The design is **signed off** at release 1.4: `make
 signoff` rebuilt release 1.3, checked it by its md5s and placed 62 clusters
 of spare cells on it, and the whole sign-off ended `SIGNOFF PASS` at commit
-RELEASE_COMMIT, with the power goal and the frozen check judged
+f8bdafb, with the power goal and the frozen check judged
 ([runs/release_1_4.rst](runs/release_1_4.rst)). The project's own checks
 passed on the same netlist. A change in metal alone was made on that layout
 and signed off on its own configuration
@@ -22,7 +22,7 @@ Targets and results
 -------------------
 
 All figures come from `make signoff` (the whole sign-off and the project's
-own checks) of release 1.4, commit RELEASE_COMMIT, run from a new checkout,
+own checks) of release 1.4, commit f8bdafb, run from a new checkout,
 whose figures equal those of the run that recorded `runs/signoff.csv`
 ([runs/release_1_4.rst](runs/release_1_4.rst)); earlier releases' are in
 their own records. The layout picture is drawn from that layout's final
@@ -48,7 +48,7 @@ DEF.
 | lane register fanout | at most 24 | 21 | `checks/fanout.py` |
 | cells | about 82,000 placed | 81,245 placed with 868 spares, 76,194 synthesized | sign-off placement, size |
 | spare cells (release 1.4) | each kind within 20 um of every cell, about 1% of the cells, LVT, base layers of release 1.3 kept | 62 clusters, 868 spares (1.07%), worst 19.8 um; placement, clock tree, pins and M8 to M9 kept | `make spare-check`, sign-off frozen |
-| change in metal alone | base layers kept, equal to the patched RTL, timing, DRC and LVS | one register and 25 spare gates; frozen, equiv, rtl, slack (+9.7 ps, hold +6.9 ps), drc, lvs, routing passed | `make metal-eco-signoff`, `make metal-eco-checks` |
+| change in metal alone | base layers kept, equal to the patched RTL, timing, DRC and LVS | one spare flop and 25 spare gates; 21 checks of its own configuration passed (frozen, equiv, rtl, slack +9.7 ps and hold +6.9 ps, drc, lvs, routing among them), and its scan, reset and views checks | `make metal-eco-signoff`, `make metal-eco-checks` |
 | scan | full scan, 16 chains | 16 chains of 925 or 926 flops, shifted through | `make check-scan` |
 | hand-off views | Liberty at SS and FF, LEF, netlist, SPEF, SDC, GDS, spare and clock-leaf tables | every port arc of the models within 1.5 ps of the block (0.95 ps at FF), 5 ps allowed | `make views-check` |
 | DRC, LVS, routing | clean | 0 markers beyond the stock rules, LVS and routing clean | sign-off drc, lvs, routing |
@@ -68,7 +68,7 @@ stands only as a patch in `eco/proof/`.
 
 Open and weak points:
 
-- The proof change's decode used more NOR2 and OAI21 spares than the
+- The proof change's decode used more NOR2, OAI21 and NAND2 spares than the
   clusters near it hold, so 7 of its 25 gates sit 20 to 30 um from their
   targets. It met timing, but a larger fix in one place would reach further.
 - A change in metal alone is proved by its own partial sign-off and the
@@ -76,6 +76,9 @@ Open and weak points:
   are not run on it, since they describe the released function.
 - The spares raise the leakage at SS by 0.01 mW, leaving 0.07 mW to the
   limit of 2.23 mW.
+- `.ci/run` took 44 min 39 s beside another sign-off run (50 min 42 s beside
+  `make signoff`), against its aim of 30 minutes; the spares stage adds
+  under a minute of it.
 - Two mutants survive, and no port can show either: an inverted reset term
   in the enable of one carrier-loop stage gate, which only changes whether
   that stage loads during reset, and `u_tapf_x.read_pending` stuck at 1,
@@ -122,7 +125,7 @@ Releases
 | 1.1 | e7e6715 | a waiting error block is stale at age 4 from its admission, whether or not its word 0 is held | release 1.0 changed by ECO: 39 cells added, 14 gates removed, nothing moved, final DEF md5 1ccbcd69 | `make signoff`, `--release` and `.ci/run` passed from new checkouts ([runs/release_1_1.rst](runs/release_1_1.rst)) |
 | 1.2 | 59ba6b9 | clock gates on rarely loaded registers and slower thresholds where the slack allows; no change of function | placed and routed anew on the floorplan, pins and power grid of release 1.1, which `make release-start` rebuilds and checks by its md5 | `make signoff`, `--release` and `.ci/run` from new checkouts ([runs/release_1_2.rst](runs/release_1_2.rst)) |
 | 1.3 | f59b755 | a buffer of its own on each output whose net also drove a gate, so that the timing models agree with the block; a bench test of the refused-command counter; no change of function | release 1.2 with five buffers in place of fill, placement and clock tree kept, final DEF md5 fb3bdfb4 | `make signoff`, `--release` and `.ci/run` from new checkouts ([runs/release_1_3.rst](runs/release_1_3.rst)) |
-| 1.4 | RELEASE_COMMIT | spare cells for changes in metal alone, and a metal-only change proved on one fix; no change of function | release 1.3 with 62 spare clusters in place of fill, placement, clock tree and grid kept, final DEF md5 de0463d5 | `make signoff`, `--release` and `.ci/run` from new checkouts ([runs/release_1_4.rst](runs/release_1_4.rst)) |
+| 1.4 | f8bdafb | spare cells for changes in metal alone, and a metal-only change proved on one fix; no change of function | release 1.3 with 62 spare clusters in place of fill, placement, clock tree and grid kept, final DEF md5 de0463d5 | `make signoff`, `--release` and `.ci/run` from new checkouts ([runs/release_1_4.rst](runs/release_1_4.rst)) |
 
 Release 1.4 changes neither the function nor the RTL, the bench or the test
 cases. The flow runs the stages of release 1.3 unchanged, checks their
@@ -168,7 +171,7 @@ each one runs. `build/` holds every result and can be a link to a larger disk.
 | `make place` | floorplan, pins, macros, taps, power grid, scan, placement and the placed timing report |
 | `make route` | clock tree, routing, fill, the recover stage (slower thresholds where the slack allows), the eco stage, the port_buffers stage (a buffer of its own on each output whose net drives a gate), the spares stage, the final database, netlist and GDS, and the final timing report |
 | `make spare-check`, `make spare-check-selftest` | every cell's distance to the nearest spare of each kind on the final DEF, and the same check on a copy with one cluster taken out |
-| `make metal-eco`, `make metal-eco-signoff`, `make metal-eco-checks` | the change of `eco/proof/` made in metal alone on the final database (`build/fde/metal_eco`), its sign-off on `signoff/metal_eco.toml`, and its scan, reset and views checks with the reset check's selftest; outside CI and `make signoff`, about 31 minutes in all |
+| `make metal-eco`, `make metal-eco-signoff`, `make metal-eco-checks` | the change of `eco/proof/` made in metal alone on the final database (`build/fde/metal_eco`), its sign-off on `signoff/metal_eco.toml`, and its scan, reset and views checks with the reset check's selftest; outside CI and `make signoff`, 30 minutes in all from a new checkout |
 | `make release-start` | the release 1.1 layout, rebuilt in `build/fde/start_1_1` from the tracked files with `release/1_1.patch` taken back and checked by its md5, and release 1.0 within it ([release/README.rst](release/README.rst)); `make release-patch` writes the patch again after a change, in a clone with history |
 | `make power-breakdown`, `make power-leakage`, `make power-loads` | the power of a sign-off run by unit and kind, the leakage at SS and FF by kind and threshold, and the share of the workload's cycles in which each register group takes a new value, in `build/fde/power` |
 | `make feed`, `make feed-sensitivity` | the feed points of the modem's power lines as sign-off sources (`signoff/feed.toml`), and the drop with thinner feeds |
