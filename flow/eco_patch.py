@@ -27,9 +27,10 @@ SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL)")
 # library
 
 def read_lefs(paths):
-    """Pin directions of every master, and the masters that are blocks."""
+    """Pin directions and size of every master, and the masters that are blocks."""
     directions = {}
     blocks = set()
+    sizes = {}
     for path in paths:
         master = pin = None
         for line in Path(path).read_text().splitlines():
@@ -41,6 +42,8 @@ def read_lefs(paths):
                 directions[master] = {}
             elif words[0] == "CLASS" and master and words[1] == "BLOCK":
                 blocks.add(master)
+            elif words[0] == "SIZE" and master:
+                sizes[master] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN" and master:
                 pin = words[1]
             elif words[0] == "DIRECTION" and master and pin:
@@ -50,7 +53,7 @@ def read_lefs(paths):
                     pin = None
                 elif words[1] == master:
                     master = None
-    return directions, blocks
+    return directions, blocks, sizes
 
 
 def function_name(master):
@@ -382,7 +385,7 @@ def driver_side(layout, net):
 class MetalChange:
     """A change made of the layout's spare cells, with no cell added, removed or moved."""
 
-    def __init__(self, args, new, layout, expressions, new_values, layout_values, new_digests, reusable):
+    def __init__(self, args, sizes, new, layout, expressions, new_values, layout_values, new_digests, reusable):
         self.args = args
         self.new = new
         self.layout = layout
@@ -393,7 +396,7 @@ class MetalChange:
         self.reusable = reusable
         self.mask = (1 << args.patterns) - 1
         self.spares = spare_map.Spares(args.spares, layout, args.reach)
-        self.centres = spare_map.read_centres(args.def_file, spare_map.read_sizes(args.lef))
+        self.centres = spare_map.read_centres(args.def_file, sizes)
         self.register_nets = {}
         self.behind_registers = set()
         self.sources = {}
@@ -842,7 +845,7 @@ def main():
     if args.spares and not (args.def_file and args.mapper):
         parser.error("--spares needs --def and --mapper")
 
-    directions, blocks = read_lefs(args.lef)
+    directions, blocks, sizes = read_lefs(args.lef)
     old = Netlist(args.old, directions, blocks)
     new = Netlist(args.new, directions, blocks)
     layout = Netlist(args.layout, directions, blocks)
@@ -887,7 +890,7 @@ def main():
             reusable[digest] = net
 
     if args.spares:
-        change = MetalChange(args, new, layout, expressions, new_values, layout_values, new_digests, reusable)
+        change = MetalChange(args, sizes, new, layout, expressions, new_values, layout_values, new_digests, reusable)
         return change.run(added, changed, new_points)
 
     cells = {}

@@ -188,6 +188,19 @@ proc eco_tie {inst pin} {
 source $::env(ECO_EDITS)
 puts "metal_eco: [llength $used] spares used, [llength $registers] registers, [llength $tied] inputs tied"
 
+# chains of the start, and their links
+set chain_rows {}
+set links {}
+set chains [open $::env(SCAN_CHAIN_TABLE)]
+while {[gets $chains line] >= 0} {
+    lassign [split $line \t] index position name
+    if {[llength $chain_rows] > 0 && [lindex $chain_rows end 0] == $index} {
+        lappend links [list $index [lindex $chain_rows end 1] $name]
+    }
+    lappend chain_rows [list $index $name]
+}
+close $chains
+
 # clock and scan of each new register
 set records {}
 set chain_inserts {}
@@ -223,17 +236,6 @@ foreach entry $registers {
 
     # scan: the nearest link of a chain between two flops whose clocks arrive
     # within 10 ps of the spare's at FF, so that the scan paths keep their hold
-    set links {}
-    set chains [open $::env(SCAN_CHAIN_TABLE)]
-    set previous {}
-    while {[gets $chains line] >= 0} {
-        lassign [split $line \t] index position name
-        if {$previous ne "" && [lindex $previous 0] == $index} {
-            lappend links [list $index [lindex $previous 2] $name]
-        }
-        set previous [list $index $position $name]
-    }
-    close $chains
     set best {}
     foreach link $links {
         lassign $link index from to
@@ -259,10 +261,9 @@ foreach entry $registers {
 }
 
 # chain table with the stitched spares
-set table [open $::env(SCAN_CHAIN_TABLE)]
 set rows {}
-while {[gets $table line] >= 0} {
-    lassign [split $line \t] index position name
+foreach row $chain_rows {
+    lassign $row index name
     foreach insert $chain_inserts {
         lassign $insert insert_index next_flop spare_name
         if {$index == $insert_index && $name eq $next_flop} {
@@ -271,7 +272,6 @@ while {[gets $table line] >= 0} {
     }
     lappend rows [list $index $name]
 }
-close $table
 set table [open $stage_dir/chains.tsv w]
 set position -1
 set chain -1

@@ -9,28 +9,10 @@ from pathlib import Path
 
 import numpy
 
+from eco_patch import read_lefs
+
 FILL = re.compile(r"^(DECAP|FILLER)")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
-
-
-def read_lefs(paths):
-    sizes = {}
-    blocks = set()
-    for path in paths:
-        master = None
-        for line in Path(path).read_text().splitlines():
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                master = words[1]
-            elif master and words[0] == "CLASS" and words[1] == "BLOCK":
-                blocks.add(master)
-            elif master and words[0] == "SIZE":
-                sizes[master] = (float(words[1]), float(words[3]))
-            elif words[0] == "END" and len(words) > 1 and words[1] == master:
-                master = None
-    return sizes, blocks
 
 
 def read_def(path):
@@ -84,7 +66,7 @@ def main():
     parser.add_argument("--plan", required=True, type=Path)
     args = parser.parse_args()
 
-    sizes, blocks = read_lefs(args.lef)
+    _, blocks, sizes = read_lefs(args.lef)
     units, rows, components = read_def(args.def_file)
     row_height = round(min(height for width, height in sizes.values()) * units)
     row_orient = {y: orient for y, left, right, orient, step in rows}

@@ -15,23 +15,6 @@ TIE_PINS = {"tielo": "L", "tiehi": "H"}
 
 # placement
 
-def read_sizes(paths):
-    sizes = {}
-    for path in paths:
-        master = None
-        for line in Path(path).read_text().splitlines():
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                master = words[1]
-            elif master and words[0] == "SIZE":
-                sizes[master] = (float(words[1]), float(words[3]))
-            elif words[0] == "END" and len(words) > 1 and words[1] == master:
-                master = None
-    return sizes
-
-
 def read_centres(path, sizes):
     """Centre of every placed component in um, by the netlist's spelling of its name."""
     centres = {}
