@@ -122,3 +122,10 @@ beside it, not the flow. CI still exceeds its aim of 30 minutes.
 
 Not run: a top with the new views; the models were read back alone, as the
 views check reads them.
+
+After the release, 0f3994e gave the cone builder, its spare placement and
+the spare plan one LEF reader, and let the metal-only stage read the chain
+table once. Rebuilt, the spare plan, the release 1.1 edits, and the
+metal-only change's edits, DEF and chain table are those of the release run
+byte for byte, and metal-eco-checks, check-selftest and spare-check pass.
+The whole sign-off was not run again.
