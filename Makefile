@@ -81,17 +81,11 @@ RELEASE_TREE := $(BUILD_DIR)/start_1_1
 RELEASE_STAGING := $(BUILD_DIR)/start_1_1.new
 RELEASE_START := $(BUILD_DIR)/start/$(TOP).def
 
-# release 1.2 layout, the start of sign-off's frozen check
-# The port_buffers stage writes the database that it starts from, the final
-# layout of release 1.2, before its change, and both files must match the release.
-RELEASE_1_2_MD5 := release/1_2.md5
-RELEASE_1_2_DIR := $(BUILD_DIR)/port_buffers
-
-# release 1.3 layout, the start of sign-off's frozen check
-# The spares stage writes the database that it starts from, the final layout
-# of release 1.3, before its change, and both files must match the release.
-RELEASE_1_3_MD5 := release/1_3.md5
-RELEASE_1_3_DIR := $(BUILD_DIR)/spares
+# release 1.4 floorplan, the start of sign-off's frozen check
+# Release 1.5 places and routes again on the floorplan of release 1.4, and the
+# pdn stage's DEF (outline, macros, pins, taps and power grid) must match it.
+RELEASE_1_4_MD5 := release/1_4.md5
+RELEASE_1_4_DIR := $(BUILD_DIR)/pdn
 
 include tools/tools.mk
 FLOW_BUILD := $(BUILD_DIR)
@@ -153,7 +147,8 @@ FINAL_CHECKS = \
 	"scan=$(MAKE) check-scan SCAN_NETLIST=$(FINAL_DIR)/$(TOP).v" \
 	"latency=$(MAKE) check-latency LATENCY_NETLIST=$(FINAL_DIR)/$(TOP).v" \
 	"views=$(MAKE) views views-check" \
-	"spares=$(MAKE) spare-check"
+	"spares=$(MAKE) spare-check" \
+	"clock=$(MAKE) clock-check"
 
 # each own check once more on a bad input, which it must reject with its own message
 SELFTESTS = \
@@ -164,15 +159,18 @@ SELFTESTS = \
 	"floorplan-selftest=$(MAKE) floorplan-check-selftest" \
 	"views-selftest=$(MAKE) views-check-selftest" \
 	"equiv-selftest=$(MAKE) equiv-selftest" \
-	"spares-selftest=$(MAKE) spare-check-selftest"
+	"spares-selftest=$(MAKE) spare-check-selftest" \
+	"spares-vt-selftest=$(MAKE) spare-check-vt-selftest" \
+	"clock-selftest=$(MAKE) clock-check-selftest"
 
-# every cell of the final layout has each spare kind within SPARE_DISTANCE
+# every cell of the final layout has each spare kind within SPARE_DISTANCE, and every spare is of SPARE_VT
 SPARE_CHECK_KINDS = $(foreach cell,$(SPARE_CELLS),$(firstword $(subst :, ,$(cell))))
 SPARE_CHECK = python3 checks/spare_distance.py $(1) --lef $(FINAL_LEFS) --kinds $(SPARE_CHECK_KINDS) \
-    --max-distance $(SPARE_DISTANCE)
+    --max-distance $(SPARE_DISTANCE) --vt $(SPARE_VT)
 SPARE_FAULT_DEF := $(BUILD_DIR)/faults/spare_cluster/$(TOP).def
+SPARE_VT_FAULT_DEF := $(BUILD_DIR)/faults/spare_vt/$(TOP).def
 
-.PHONY: spare-check spare-check-selftest
+.PHONY: spare-check spare-check-selftest spare-check-vt-selftest
 spare-check: $(FINAL_DEF)
 	$(call SPARE_CHECK,$(FINAL_DEF))
 
@@ -183,12 +181,87 @@ spare-check-selftest: $(FINAL_DEF)
 	$(call EXPECT_FAILURE,spares) --expect '^fault: [0-9]+ cells? ha(s|ve) no [a-z0-9]+ within' \
 	    --expect '^spare distance: FAIL$$' $(call SPARE_CHECK,$(SPARE_FAULT_DEF))
 
+# and on a copy with one spare moved to RVT
+spare-check-vt-selftest: $(FINAL_DEF)
+	python3 tests/faults/spare_threshold.py $(FINAL_DEF) $(SPARE_VT_FAULT_DEF) --spare spare_12_nand2_0 --vt R
+	$(call EXPECT_FAILURE,spares-vt) --expect '^fault: spare spare_12_nand2_0 is NAND2x1_ASAP7_75t_R, not of threshold $(SPARE_VT)$$' \
+	    --expect '^spare distance: FAIL$$' $(call SPARE_CHECK,$(SPARE_VT_FAULT_DEF))
+
+# clock tree of the final database
+# Skew and the port registers' spread are taken from the late arrivals at SS,
+# the macros' lead from the early ones at FF. CLOCK_DB and CLOCK_DEF can name
+# the files of a released layout outside the build, which have no rule here.
+CLOCK_SKEW_LIMIT_PS := 18.8
+CLOCK_PORT_SPREAD_LIMIT_PS := 11.2
+MACRO_LEAD_MIN_PS := 63
+CLOCK_DB ?= $(FINAL_DIR)/$(TOP).odb
+CLOCK_DEF ?= $(FINAL_DEF)
+CLOCK_DIR := $(BUILD_DIR)/clock_report
+CLOCK_PICTURE := runs/$(TOP)_clock_tree.png
+CLOCK_CHECK = python3 checks/clock_tree.py $(1) --skew-limit-ps $(CLOCK_SKEW_LIMIT_PS) \
+    --port-spread-limit-ps $(CLOCK_PORT_SPREAD_LIMIT_PS) --macro-lead-min-ps $(MACRO_LEAD_MIN_PS)
+CLOCK_FAULT_DIR := $(BUILD_DIR)/faults/weak_clock_leaf
+CLOCK_FAULT_MASTER := HB1xp67_ASAP7_75t_L
+CLOCK_SETTINGS := PLATFORM_DIR FLOW_VT FLOW_DONT_USE ROUTING_LAYERS CLOCK_ROUTING_LAYERS CLOCK_WIRE_LAYER
+
+# $(1) database, $(2) folder of the table and its log
+define clock_report
+	mkdir -p $(2)
+	STAGE_INPUT=$(1) STAGE_DIR=$(2) CLOCK_TREE_BUILT=1 CLOCK_REPORT=$(2)/clock_tree.txt \
+	    $(PNR) $(FLOW_DIR)/clock_report.tcl > $(2)/clock_report.log 2>&1 \
+	    || { tail -n 20 $(2)/clock_report.log; exit 1; }
+endef
+
+$(CLOCK_DIR)/inputs.md5: $(CLOCK_DB) FORCE
+	$(call update_stamp,$(CLOCK_DB) $(FLOW_DIR)/clock_report.tcl $(FLOW_DIR)/load.tcl $(FLOW_SDC) \
+	    $(SDC_HELPER_DIR)/sdc.tcl,$(foreach v,$(CLOCK_SETTINGS),$(v)=$($(v))))
+
+$(CLOCK_DIR)/clock_tree.txt: $(CLOCK_DIR)/inputs.md5
+	$(call clock_report,$(CLOCK_DB),$(CLOCK_DIR))
+
+.PHONY: clock-report clock-check clock-check-selftest clock-picture
+clock-report: $(CLOCK_DIR)/clock_tree.txt
+
+clock-check: $(CLOCK_DIR)/clock_tree.txt
+	$(call CLOCK_CHECK,$<)
+
+# The check must fail on a copy of the database with the leaf buffer of the
+# most registers swapped to the hold buffer HB1xp67, which clocks them some
+# 175 ps late at SS, and on its table cut short.
+clock-check-selftest: $(CLOCK_DB)
+	mkdir -p $(CLOCK_FAULT_DIR)
+	FAULT_INPUT=$(CLOCK_DB) FAULT_OUTPUT=$(CLOCK_FAULT_DIR)/$(TOP).odb FAULT_CLOCK=$(CLOCK_PORT) \
+	    FAULT_MASTER=$(CLOCK_FAULT_MASTER) $(PNR) tests/faults/weak_clock_leaf.tcl \
+	    > $(CLOCK_FAULT_DIR)/weak_clock_leaf.log 2>&1 || { tail -n 20 $(CLOCK_FAULT_DIR)/weak_clock_leaf.log; exit 1; }
+	grep '^weak_clock_leaf:' $(CLOCK_FAULT_DIR)/weak_clock_leaf.log
+	$(call clock_report,$(CLOCK_FAULT_DIR)/$(TOP).odb,$(CLOCK_FAULT_DIR))
+	$(call EXPECT_FAILURE,clock) \
+	    --expect '^fault: skew over all registers ([5-9][0-9]|[1-9][0-9][0-9]+)\.[0-9] ps exceeds $(CLOCK_SKEW_LIMIT_PS) ps' \
+	    --expect '^clock tree: FAIL$$' $(call CLOCK_CHECK,$(CLOCK_FAULT_DIR)/clock_tree.txt)
+	sed '/^port_spread_ss_late_ps/,$$d' $(CLOCK_FAULT_DIR)/clock_tree.txt > $(CLOCK_FAULT_DIR)/cut.txt
+	$(call EXPECT_FAILURE,clock-cut) --expect '^fault: port_spread_ss_late_ps missing from ' \
+	    --expect '^clock tree: FAIL$$' $(call CLOCK_CHECK,$(CLOCK_FAULT_DIR)/cut.txt)
+
+# the clock nets over the floorplan, with the trunk and its buffers in one colour
+$(CLOCK_PICTURE): $(CLOCK_DEF) $(FLOW_DIR)/clock_picture.tcl $(FLOW_DIR)/shrink_picture.py
+	mkdir -p $(CLOCK_DIR) $(@D)
+	STAGE_INPUT=$(CLOCK_DEF) PICTURE=$(CLOCK_DIR)/clock_tree.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_init -exit $(FLOW_DIR)/clock_picture.tcl > $(CLOCK_DIR)/clock_picture.log 2>&1 \
+	    || { tail -n 20 $(CLOCK_DIR)/clock_picture.log; exit 1; }
+	grep '^clock_picture:' $(CLOCK_DIR)/clock_picture.log
+	python3 $(FLOW_DIR)/shrink_picture.py $(CLOCK_DIR)/clock_tree.png $@
+
+clock-picture: $(CLOCK_PICTURE)
+
 # the whole sign-off, then the project's own checks of what it does not measure
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(BUILD_DIR)/final_report/summary.txt
 	signoff run signoff/$(TOP).toml
+	$(MAKE) own-checks
+
+.PHONY: own-checks
+own-checks:
 	python3 checks/run_steps.py --log-dir $(BUILD_DIR)/own-checks --pending $(PENDING) \
-	    "release-1.2=cd $(RELEASE_1_2_DIR) && md5sum -c $(CURDIR)/$(RELEASE_1_2_MD5)" \
-	    "release-1.3=cd $(RELEASE_1_3_DIR) && md5sum -c $(CURDIR)/$(RELEASE_1_3_MD5)" \
+	    "release-1.4=cd $(RELEASE_1_4_DIR) && md5sum -c $(CURDIR)/$(RELEASE_1_4_MD5)" \
 	    "reset-x=$(MAKE) check-reset-x" \
 	    "floorplan=$(MAKE) floorplan-check" \
 	    $(if $(ECO_PATCHES),"frozen-list=$(MAKE) frozen-check") \

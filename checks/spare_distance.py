@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Distance from every placed standard cell to the nearest spare of each required kind."""
+"""Distance from every placed cell to the nearest spare of each kind, and the threshold of every spare."""
 
 import argparse
 import re
 import sys
+from collections import Counter
 
 import numpy
 
@@ -108,6 +109,8 @@ def check(args):
                 faults.append(f"spare name {name} does not parse")
                 continue
             spares.append((name, match.group(2), master, match.group(1), *centre))
+            if master.rsplit("_", 1)[-1] != args.vt:
+                faults.append(f"spare {name} is {master}, not of threshold {args.vt}")
         else:
             cells.append(centre)
             cell_names.append(name)
@@ -122,6 +125,8 @@ def check(args):
     clusters = {int(spare[3]) for spare in spares}
     share = 100 * len(spares) / placed if placed else 0
     print(f"spare clusters {len(clusters)}, spares {len(spares)} ({share:.2f}% of {placed:,} placed cells)")
+    thresholds = Counter(spare[2].rsplit("_", 1)[-1] for spare in spares)
+    print("spare thresholds " + ", ".join(f"{vt} {count}" for vt, count in sorted(thresholds.items())))
     print(f"{'kind':<8}{'spares':<8}{'worst_um':<10}worst_cell")
     positions = numpy.array(cells).reshape(-1, 2)
     for kind in args.kinds:
@@ -150,6 +155,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--kinds", nargs="+", required=True)
     parser.add_argument("--max-distance", type=float, default=20.0, help="um, Manhattan between centres")
+    parser.add_argument("--vt", required=True, help="threshold suffix of every spare's master")
     args = parser.parse_args()
 
     faults = check(args)

@@ -67,19 +67,47 @@ export PLACE_SEED       ?= 1
 export PORT_BUFFER      ?= BUFx2_ASAP7_75t_L
 
 # clock tree
+# A trunk of BUFx16f on M6 and M7 at double width and spacing: one root buffer
+# a half at the clock pin, whose arms reach a tap in each register region, and
+# one more at the pin for the macro trunk, whose buffer a half stands at the
+# centre of that half's macro clock gates. Regions are the rows south of, beside
+# and north of the history macros (CLOCK_TAP_ROWS, um from the core's lower
+# edge), split at the clock pin (CLOCK_TAP_COLUMNS). A clock gate with more
+# than CLOCK_GATE_TAP_SINKS registers, an update lane's, is a tap of its own.
+# The tree builder builds below each tap, and the earlier taps are then padded
+# to the latest one.
 export CLOCK_WIRE_LAYER ?= M5
 export CLOCK_ROUTING_LAYERS ?= M4-M7
-export CTS_ROOT_BUFFER  ?= BUFx16f_ASAP7_75t_L
+export CLOCK_TRUNK_LAYERS ?= M6:M7
+export CLOCK_TRUNK_BUFFER ?= BUFx16f_ASAP7_75t_L
+export CLOCK_TAP_BUFFER ?= BUFx16f_ASAP7_75t_L
+export CLOCK_TAP_ROWS   ?= 65.88 117.72
+export CLOCK_TAP_COLUMNS ?= 61.2
+export CLOCK_TAP_MIN_SINKS ?= 300
+export CLOCK_GATE_TAP_SINKS ?= 1000
+export CLOCK_GATE_TAP_CELL ?= ICGx5_ASAP7_75t_L
+export CLOCK_PAD_BUFFER ?= BUFx4f_ASAP7_75t_L
+export CLOCK_PAD_DELAY  ?= 12
+export CLOCK_PAD_LIMIT  ?= 4
+export CLOCK_TAP_SIZES  ?= BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                           BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export CLOCK_GATE_TAP_SIZES ?= ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx2_ASAP7_75t_L
+# the srams lead the registers that drive them by 50 ps of hold, 8 ps of
+# uncertainty and 5 ps of derate at FF, 63 ps, and 4 ps more are kept at the
+# tree stage because routing took up to 4 ps of the lead
+export CLOCK_MACRO_LEAD ?= 67
+export CLOCK_LEAD_BUFFER ?= BUFx4f_ASAP7_75t_L
+export CLOCK_MACRO_ROUNDS ?= 3
 export CTS_BUFFERS      ?= BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export CTS_MAX_SKEW     ?= 25
-# Leaf clusters of up to 40 sinks. With the builder's own clusters the
-# branches of the ungated registers took 374 buffers and 5.6 mW of the tree's
-# 8.5 mW on the workload; on the placement of release 1.2 the tree has 688
-# buffers with these against 900 with its own.
-export CTS_CLUSTER_SIZE ?= 40
+# Leaf clusters of up to 48 sinks on BUFx8. Below the trunk, leaves of 64 on
+# BUFx12f gave 131.9 mW on the workload and leaves of 48 on BUFx12f 132.8 mW,
+# against the goal of 130.9; these gave 130.3 mW, with 113 buffers above the
+# leaves instead of 194.
+export CTS_CLUSTER_SIZE ?= 48
+export CTS_SINK_BUFFER  ?= BUFx8_ASAP7_75t_L
 export CTS_MACRO_CLOCK_PINS ?= clk rclk wclk
 export CTS_MACRO_GATE   ?= ICGx5_ASAP7_75t_L
-export CTS_MACRO_BUFFER ?= BUFx12f_ASAP7_75t_L
 export SETUP_MARGIN     ?= 10
 # hold is repaired only where it misses the margin, and only up to it; the
 # margin allows for a top, where hold reads a few ps worse than in the block
@@ -112,14 +140,20 @@ export SPARE_DISTANCE   ?= 20
 
 # eco
 # Slew and load are repaired to 10% inside their limits and setup to the margin
-# of the clock tree stage. Hold is mended on the extracted wires wherever it is
-# under ECO_HOLD_MARGIN, 1.5 ps above the 5.5 ps that the top is promised: the
-# budgets of the input ports count from a mean-arrival register that the
-# stage and sign-off pick apart, and sign-off read an input port's hold 1.4 ps
-# below the stage. ECO_EDITS names a script of netlist edits.
+# of the clock tree stage. Hold is mended in modes func and shift on the
+# extracted wires where an end is under ECO_HOLD_MARGIN plus
+# ECO_HOLD_REPAIR_AIM, up to that sum. The margin is the 5.5 ps that the top
+# is promised and 2.5 ps for the extraction: on the release 1.4 layout the
+# stage read the ends that sign-off put under 12 ps up to 2.45 ps above
+# sign-off, the input ports 1.2 ps on average and the registers 0.2 ps. The
+# aim covers the 0.9 ps that ends moved once routed again and the 1.0 ps that
+# a change in metal alone moved the ports. ECO_EDITS names a script of netlist
+# edits.
 export ECO_SLEW_MARGIN  ?= 10
-export ECO_HOLD_MARGIN  ?= 7.0
+export ECO_HOLD_MARGIN  ?= 8.0
+export ECO_HOLD_REPAIR_AIM ?= 2.0
 export ECO_CAP_MARGIN   ?= 10
+export ECO_SHIFT_SDC    ?= constraints/$(DESIGN_NAME)_shift.sdc
 export ECO_EDITS        ?=
 # cells and nets that a functional change adds are named after the unit that it changes
 export ECO_PREFIX       ?= u_update_ctrl.eco1

@@ -10,9 +10,17 @@ set before [check_extracted before]
 set summary_lines {}
 dict for {key value} $before { lappend summary_lines "before_$key $value" }
 
+# Hold is mended to ECO_HOLD_REPAIR_AIM above the margin wherever an end is
+# under that aim. The ends moved by up to 0.9 ps once their nets were routed
+# again, and a change in metal alone, which adds no hold cell, moved the ports'
+# ends by 1.0 ps because the register that their budgets count from changed.
+set hold_aim [expr {$::env(ECO_HOLD_MARGIN) + $::env(ECO_HOLD_REPAIR_AIM)}]
+set hold_short [expr {[dict get $before hold_wns_ps] < $hold_aim}]
+set shift_hold_short [expr {[dict get $before shift_hold_wns_ps] < $hold_aim}]
+
 # a clean database is passed on as a copy of its file, so the final views stay byte for byte
-if {[failures $before] == 0 && !$edits} {
-    puts "eco: no setup, hold, slew, capacitance or fanout violation, database unchanged"
+if {[failures $before] == 0 && !$edits && !$hold_short && !$shift_hold_short} {
+    puts "eco: no setup, hold, slew, capacitance or fanout violation in mode func or shift, database unchanged"
     file copy -force $::env(STAGE_INPUT) $stage_dir/eco.odb
     file copy -force [file rootname $::env(STAGE_INPUT)].def $stage_dir/eco.def
 
@@ -53,8 +61,20 @@ if {$edits || [dict get $before setup_failing] > 0} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_remap -skip_cell_moves -skip_last_gasp
 }
 # hold is mended only at the ends under the margin, and only up to it
-if {$edits || [dict get $before hold_under_margin] > 0} {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -hold_beyond 0 -skip_cell_moves
+if {$edits || $hold_short} {
+    repair_timing -hold -hold_margin $hold_aim -hold_missed_only -hold_beyond 0 -skip_cell_moves
+}
+
+# hold in mode shift
+# The repair in shift guards the setup of shift alone, so func setup is
+# timed again afterwards and repaired if an end now fails.
+if {$edits || $shift_hold_short} {
+    read_constraints $::env(ECO_SHIFT_SDC)
+    repair_timing -hold -hold_margin $hold_aim -hold_missed_only -hold_beyond 0 -skip_cell_moves
+    read_constraints $::env(FLOW_SDC)
+    if {[sta::endpoint_violation_count max] > 0} {
+        repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_remap -skip_cell_moves -skip_last_gasp
+    }
 }
 
 set added 0

@@ -13,8 +13,8 @@ KLAYOUT       ?= klayout
 export FLOW_DIR FLOW_SDC
 
 FLOW_STAGES   := floorplan pins macros tapcells pdn scan_swap global_place scan_stitch detail_place \
-                 cts groute fill droute recover eco port_buffers spares
-TREE_STAGES   := groute fill droute recover eco port_buffers spares eco_change final final_report
+                 spares cts groute fill droute recover eco
+TREE_STAGES   := groute fill droute recover eco eco_change final final_report
 CONFIG_SETTINGS := $(shell sed -n 's/^export \([A-Z0-9_]*\).*/\1/p' $(FLOW_DIR)/config.mk)
 
 # the eco settings stamp the eco and eco_change stages alone, so that a change of them reruns nothing before them
@@ -39,15 +39,14 @@ global_place_input := $(FLOW_BUILD)/scan_swap/scan_swap.odb
 scan_stitch_input  := $(FLOW_BUILD)/global_place/global_place.odb
 detail_place_input := $(FLOW_BUILD)/scan_stitch/scan_stitch.odb
 place_report_input := $(FLOW_BUILD)/detail_place/detail_place.odb
-cts_input          := $(FLOW_BUILD)/detail_place/detail_place.odb
+spares_input       := $(FLOW_BUILD)/detail_place/detail_place.odb
+cts_input          := $(FLOW_BUILD)/spares/spares.odb
 groute_input       := $(FLOW_BUILD)/cts/cts.odb
 fill_input         := $(FLOW_BUILD)/groute/groute.odb
 droute_input       := $(FLOW_BUILD)/fill/fill.odb
 recover_input      := $(FLOW_BUILD)/droute/droute.odb
 eco_input          := $(FLOW_BUILD)/recover/recover.odb
-port_buffers_input := $(FLOW_BUILD)/eco/eco.odb
-spares_input       := $(FLOW_BUILD)/port_buffers/port_buffers.odb
-final_input        := $(if $(ECO_START_DB),$(FLOW_BUILD)/eco_change/eco_change.odb,$(FLOW_BUILD)/spares/spares.odb)
+final_input        := $(if $(ECO_START_DB),$(FLOW_BUILD)/eco_change/eco_change.odb,$(FLOW_BUILD)/eco/eco.odb)
 final_report_input := $(FLOW_BUILD)/final/$(DESIGN_NAME).odb
 final_report_sdc   := $(SHIFT_SDC)
 
@@ -61,12 +60,11 @@ pins_scripts       := place_pins.py
 macros_scripts     := place_macros.py
 scan_stitch_scripts := scan_chains.py
 place_report_scripts := region_density.py feed_points.py
+cts_scripts        := clock_trunk.tcl
 eco_scripts        := routed_checks.tcl
-port_buffers_scripts := routed_checks.tcl
-port_buffers_settings := ECO_HOLD_MARGIN
-spares_scripts     := routed_checks.tcl clock_leaves.tcl
-spares_settings    := ECO_HOLD_MARGIN
+eco_sdc            := $(SHIFT_SDC)
 spares_files       := $(FLOW_BUILD)/spares/plan.tsv
+final_scripts      := clock_leaves.tcl
 
 # a stage reruns when the content of its inputs or of the settings changes,
 # not their dates, so a stamp is rewritten only when its sum differs.
@@ -95,18 +93,18 @@ endef
 $(foreach stage,$(FLOW_STAGES) place_report eco_change final final_report,$(eval $(call flow_stamp,$(stage))))
 $(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(stage))))
 
-# spare clusters on the fill of the released layout
+# spare clusters in the free row space of the placement
 # The plan is made from the database's DEF, which holds the same layout.
 spare_settings := $(filter SPARE_%,$(CONFIG_SETTINGS))
 
-$(FLOW_BUILD)/spares/plan_inputs.md5: $(FLOW_BUILD)/port_buffers/port_buffers.odb flow-force
+$(FLOW_BUILD)/spares/plan_inputs.md5: $(FLOW_BUILD)/detail_place/detail_place.odb flow-force
 	@mkdir -p $(@D)
-	@{ cat $(FLOW_BUILD)/port_buffers/port_buffers.def $(FLOW_DIR)/plan_spares.py ; \
+	@{ cat $(FLOW_BUILD)/detail_place/detail_place.def $(FLOW_DIR)/plan_spares.py ; \
 	   echo '$(foreach v,$(spare_settings),$(v)=$($(v)))' ; } | md5sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(FLOW_BUILD)/spares/plan.tsv: $(FLOW_BUILD)/spares/plan_inputs.md5
-	python3 $(FLOW_DIR)/plan_spares.py $(FLOW_BUILD)/port_buffers/port_buffers.def --lef $(FINAL_LEFS) \
+	python3 $(FLOW_DIR)/plan_spares.py $(FLOW_BUILD)/detail_place/detail_place.def --lef $(FINAL_LEFS) \
 	    --cells $(SPARE_CELLS) --vt $(SPARE_VT) --lattice $(SPARE_LATTICE) --distance $(SPARE_DISTANCE) \
 	    --plan $@
 $(FLOW_BUILD)/spares/inputs.md5: $(FLOW_BUILD)/spares/plan.tsv

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Places clusters of spare cells on fill of a routed layout, for changes in metal alone."""
+"""Places clusters of spare cells in the free row space of a placed layout, for changes in metal alone."""
 
 import argparse
+import bisect
 import re
 import sys
 from collections import defaultdict
@@ -11,8 +12,10 @@ import numpy
 
 from eco_patch import read_lefs
 
-FILL = re.compile(r"^(DECAP|FILLER)")
+ROTATED = {"E", "W", "FE", "FW"}
+
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+BLOCKAGE = re.compile(r"^\s*-\s+PLACEMENT\b.*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 
 
 def read_def(path):
@@ -32,26 +35,44 @@ def read_def(path):
             components.append((name, master, int(x), int(y), orient))
     if not components:
         raise SystemExit(f"plan_spares: no placed components in {path}")
-    return units, rows, components
+    blockages = []
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    for statement in section.group(1).split(";") if section else []:
+        match = BLOCKAGE.match(" ".join(statement.split()))
+        if match:
+            blockages.append(tuple(int(value) for value in match.groups()))
+    return units, rows, components, blockages
 
 
-# fill runs: abutting fill cells of one row, as free stretches
-def fill_runs(components, sizes, units):
-    by_row = defaultdict(list)
+# free runs: stretches of each row that no cell, macro or placement blockage covers
+# Soft blockages count too, since they keep the macros' pin channels open.
+def free_runs(rows, components, blockages, sizes, units):
+    row_ys = sorted({y for y, left, right, orient, step in rows})
+    covered = defaultdict(list)
+
+    def cover(left, bottom, right, top):
+        for y in row_ys[bisect.bisect_left(row_ys, bottom):bisect.bisect_left(row_ys, top)]:
+            covered[y].append((left, right))
+
     for name, master, x, y, orient in components:
-        if FILL.match(master):
-            by_row[y].append((x, x + round(sizes[master][0] * units), name))
+        width, height = sizes[master]
+        if orient in ROTATED:
+            width, height = height, width
+        cover(x, y, x + round(width * units), y + round(height * units))
+    for left, bottom, right, top in blockages:
+        cover(left, bottom, right, top)
+
     runs = defaultdict(list)
-    for y, cells in by_row.items():
-        cells.sort()
-        current = None
-        for left, right, name in cells:
-            if current and current[1] == left:
-                current[1] = right
-                current[2].append((left, right, name))
-            else:
-                current = [left, right, [(left, right, name)]]
-                runs[y].append(current)
+    for y, left, right, orient, step in rows:
+        start = left
+        for cell_left, cell_right in sorted(covered[y]):
+            if cell_right <= start or cell_left >= right:
+                continue
+            if cell_left > start:
+                runs[y].append([start, cell_left])
+            start = max(start, cell_right)
+        if start < right:
+            runs[y].append([start, right])
     return runs
 
 
@@ -67,7 +88,7 @@ def main():
     args = parser.parse_args()
 
     _, blocks, sizes = read_lefs(args.lef)
-    units, rows, components = read_def(args.def_file)
+    units, rows, components, blockages = read_def(args.def_file)
     row_height = round(min(height for width, height in sizes.values()) * units)
     row_orient = {y: orient for y, left, right, orient, step in rows}
     row_origin = {}
@@ -86,17 +107,22 @@ def main():
     # widest first, so the flop finds its stretch nearest the target
     cluster_cells.sort(key=lambda cell: -sizes[cell[2]][0])
 
-    # cells that need spares near them: every standard cell but fill
+    # cells that need spares near them: every standard cell
     logic = [(x + sizes[master][0] * units / 2, y + sizes[master][1] * units / 2)
-             for name, master, x, y, orient in components
-             if master not in blocks and not FILL.match(master)]
+             for name, master, x, y, orient in components if master not in blocks]
     logic = numpy.array(logic)
     macros = [(x, y, x + sizes[master][0] * units, y + sizes[master][1] * units)
               for name, master, x, y, orient in components if master in blocks]
 
-    runs = fill_runs(components, sizes, units)
+    runs = free_runs(rows, components, blockages, sizes, units)
     row_ys = numpy.array(sorted(runs))
-    removed = set()
+
+    def position(left, right, width, target_x, origin):
+        if right - left < width:
+            return None
+        x = min(max(target_x - width / 2, left), right - width)
+        x = origin + round((x - origin) / site) * site
+        return int(min(max(x, left), right - width))
 
     def place_cell(master, target_x, target_y):
         width = round(sizes[master][0] * units)
@@ -106,33 +132,21 @@ def main():
         while best is None or reach * row_height < best[0]:
             for y in (base - reach * row_height, base + reach * row_height) if reach else (base,):
                 for run in runs.get(y, []):
-                    left, right = run[0], run[1]
-                    if right - left < width:
+                    x = position(run[0], run[1], width, target_x, row_origin[y])
+                    if x is None:
                         continue
-                    origin = row_origin[y]
-                    x = min(max(target_x - width / 2, left), right - width)
-                    x = origin + round((x - origin) / site) * site
-                    x = min(max(x, left), right - width)
                     cost = abs(x + width / 2 - target_x) + abs(y + row_height / 2 - target_y)
                     if best is None or cost < best[0]:
                         best = (cost, run, x, y)
             reach += 1
             if reach > 400:
-                raise SystemExit(f"plan_spares: no fill stretch for {master} near {target_x} {target_y}")
+                raise SystemExit(f"plan_spares: no free stretch for {master} near {target_x} {target_y}")
         cost, run, x, y = best
-        left, right, cells = run
-        for fill_left, fill_right, name in cells:
-            if fill_left < x + width and fill_right > x:
-                removed.add(name)
-        # the stretch is split round the new cell, and parts under a partly
-        # covered fill cell are left to the refill
         runs[y].remove(run)
-        first = [cell for cell in cells if cell[1] <= x]
-        second = [cell for cell in cells if cell[0] >= x + width]
-        if first:
-            runs[y].append([left, first[-1][1], first])
-        if second:
-            runs[y].append([second[0][0], right, second])
+        if x > run[0]:
+            runs[y].append([run[0], x])
+        if x + width < run[1]:
+            runs[y].append([x + width, run[1]])
         return x, y
 
     def add_cluster(target_x, target_y):
@@ -190,9 +204,8 @@ def main():
     lines = [f"# generated by flow/plan_spares.py from {args.def_file}",
              f"# clusters {clusters} (lattice {lattice_clusters}), spares {len(plan)},"
              f" worst distance {worst.max() / units:.2f} um"]
-    lines += [f"place\t{name}\t{master}\t{x}\t{y}\t{orient}\t{number}\t{kind}"
+    lines += ["\t".join(map(str, (name, master, x, y, orient, number, kind)))
               for number, name, kind, master, x, y, orient in plan]
-    lines += [f"remove\t{name}" for name in sorted(removed)]
     args.plan.write_text("\n".join(lines) + "\n")
     print(lines[1][2:])
     return 0

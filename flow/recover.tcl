@@ -90,6 +90,8 @@ proc candidates {from to} {
         if {![string match "*_ASAP7_75t_$from" $master]} continue
         if {[regexp {^(FILLER|DECAP|TAPCELL|ICG)} $master]} continue
         if {[regexp {^clk(buf|load)} [get_full_name $inst]]} continue
+        # spares keep SPARE_VT, since a change in metal alone cannot move a threshold
+        if {[string match spare_* [get_full_name $inst]]} continue
         if {[dict exists $kept_cells [get_full_name $inst]]} continue
         # the kit's RVT view at FF lacks some arcs of XOR and XNOR, which would leave them untimed there
         if {$to eq "R" && [regexp {^XN?OR} $master]} continue

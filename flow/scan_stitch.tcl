@@ -3,10 +3,11 @@ source $::env(FLOW_DIR)/load.tcl
 set db [ord::get_db]
 set dbu [$block getDefUnits]
 
-# scan flops where global placement left them, with the clock net of each
+# scan flops where global placement left them, with the clock net of each;
+# spare flops stay outside the chains
 set flops [open $stage_dir/scan_flops.tsv w]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
+    if {[[$inst getMaster] findMTerm SI] eq "NULL" || [string match spare_* [$inst getName]]} continue
     set box [$inst getBBox]
     puts $flops [format "%s\t%.3f\t%.3f\t%s" [$inst getName] \
         [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \

@@ -9,7 +9,7 @@ VIEWS_MACROS  := fakeram7_128x64 fakeregfile_128x64 fakeregfile_64x64
 
 # A placed stage is timed with an ideal clock and wires estimated from placement. Stages
 # between the clock tree and detailed routing have neither wires nor an ideal clock.
-VIEWS_PLACED_STAGES := floorplan pins macros tapcells pdn scan_swap global_place scan_stitch detail_place
+VIEWS_PLACED_STAGES := floorplan pins macros tapcells pdn scan_swap global_place scan_stitch detail_place spares
 VIEWS_ROUTED_STAGES := droute eco final
 VIEWS_LAYOUT  := $(or $(if $(filter $(VIEWS_STAGE),$(VIEWS_PLACED_STAGES)),placed), \
                       $(if $(filter $(VIEWS_STAGE),$(VIEWS_ROUTED_STAGES)),routed), \
@@ -81,10 +81,14 @@ $(VIEWS_DIR)/$(DESIGN_NAME).gds: $(VIEWS_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-# the tables of spares and clock leaves that the spares stage writes
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.tsv: $(FLOW_BUILD)/spares/spares.odb
+# the spare table of the spares stage, and the clock leaves of the final layout
+$(VIEWS_DIR)/$(DESIGN_NAME)_spares.tsv: $(FLOW_BUILD)/spares/spares.odb
 	@mkdir -p $(@D)
-	cp $(FLOW_BUILD)/spares/$*.tsv $@
+	cp $(FLOW_BUILD)/spares/spares.tsv $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME)_clock_leaves.tsv: $(FLOW_BUILD)/final/$(DESIGN_NAME).odb
+	@mkdir -p $(@D)
+	cp $(FLOW_BUILD)/final/clock_leaves.tsv $@
 
 # port times of the block with its own parasitics, and of each model read back as the top reads it
 $(VIEWS_WORK)/block_ports_%.tsv: $(VIEWS_DB) $(VIEWS_WORK)/timing_model.sdc $(VIEWS_DIR)/$(DESIGN_NAME)_%.spef \

@@ -1,9 +1,9 @@
-# the release 1.3 layout, which the spares stage writes before its change
-# The spare flops are new cells with a clock pin, which the clock tree check
-# counts as sinks, but their clock pins are tied low and join no clock net.
+# the floorplan of release 1.4, which the pdn stage writes and make signoff checks by its md5
+# Release 1.5 places, builds the clock tree and routes again on it, so only
+# the outline, the pins and the M8 to M9 grid that the modem top has
+# integrated are kept.
 [frozen]
-start = "build/fde/spares/start.def"
-keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
+start = "build/fde/pdn/pdn.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
-except = ["spare_*_dff_*"]
-reason = "release 1.4 places spare clusters on fill of the release 1.3 final database and keeps the rest of its layout for the modem top; the spare flops are excepted from the clock tree because their clock pins are tied low and join no clock net"
+reason = "release 1.5 designs the register clock tree and runs the back end again from placement on the release 1.4 floorplan, so placement and clock tree are new and only what the top has integrated stays"

@@ -1,0 +1,135 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import sys
+
+COUNTS = ["registers", "unclocked_registers", "clock_buffers", "clock_inverters", "register_clock_gates",
+          "macro_clock_gates", "port_registers", "port_registers_capture", "port_registers_launch",
+          "macro_clock_pins", "lead_registers"]
+TIMES = [f"insertion_{corner}_{side}_{end}_ps" for corner in ("ss", "ff") for side in ("early", "late")
+         for end in ("min", "max")]
+TIMES += ["skew_ss_late_ps", "port_spread_ss_late_ps", "lead_ss_late_max_ps"]
+TIMES += [f"port_mean_{corner}_{side}_ps" for corner in ("ss", "ff") for side in ("early", "late")]
+NAMES = ["skew_earliest_register", "skew_latest_register", "port_earliest_register", "port_latest_register"]
+
+
+def number(text, kind):
+    try:
+        value = kind(text)
+    except ValueError:
+        return None
+    return value if math.isfinite(value) else None
+
+
+def read_report(path, faults):
+    figures, macros = {}, []
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        faults.append(f"cannot read {path}: {error.strerror}")
+        return figures, macros
+    seen = set()
+    for line in lines:
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] == "macro":
+            # pin, clock arrival, driving registers, their earliest arrival and the lead, or - - without registers
+            values = []
+            if len(words) == 6:
+                values = [number(words[2], float), number(words[3], int)]
+                values += [None, None] if words[4:] == ["-", "-"] and values[1] == 0 else \
+                    [number(word, float) for word in words[4:]]
+            if len(values) != 4 or None in values[:2] or (values[1] != 0 and None in values):
+                faults.append(f"unreadable macro line: {line.strip()}")
+                continue
+            macros.append((words[1], *values))
+            continue
+        if len(words) != 2 or words[0] in seen:
+            faults.append(f"unreadable line: {line.strip()}")
+            continue
+        seen.add(words[0])
+        figures[words[0]] = words[1]
+
+    # every figure must be there and be a plain number, or the check cannot judge the tree
+    for key in COUNTS + TIMES + NAMES:
+        if key not in figures:
+            faults.append(f"{key} missing from {path}")
+        elif key in COUNTS:
+            value = number(figures[key], int)
+            if value is None or value < 0:
+                faults.append(f"{key} is not a count: {figures[key]}")
+            figures[key] = value
+        elif key in TIMES:
+            value = number(figures[key], float)
+            if value is None:
+                faults.append(f"{key} is not a time: {figures[key]}")
+            figures[key] = value
+    return figures, macros
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("report", help="table of flow/clock_report.tcl")
+    parser.add_argument("--skew-limit-ps", type=float, required=True)
+    parser.add_argument("--port-spread-limit-ps", type=float, required=True)
+    parser.add_argument("--macro-lead-min-ps", type=float, required=True)
+    args = parser.parse_args()
+
+    faults = []
+    figures, macros = read_report(args.report, faults)
+    if faults:
+        for fault in faults:
+            print(f"fault: {fault}")
+        print("clock tree: FAIL")
+        return 1
+
+    for key in COUNTS + TIMES:
+        print(f"{key:<28}{figures[key]}")
+
+    if figures["registers"] == 0:
+        faults.append("the clock reaches no register")
+    if figures["port_registers"] == 0:
+        faults.append("no register on a port path")
+
+    print(f"{figures['lead_registers']} registers that drive the srams clocked late on purpose, "
+          f"latest {figures['lead_ss_late_max_ps']:.1f} ps, left out of insertion and skew")
+    skew = figures["skew_ss_late_ps"]
+    print(f"skew over all registers {skew:.1f} ps, limit {args.skew_limit_ps:g} ps")
+    if skew > args.skew_limit_ps:
+        faults.append(f"skew over all registers {skew:.1f} ps exceeds {args.skew_limit_ps:g} ps "
+                      f"({figures['skew_earliest_register']} to {figures['skew_latest_register']})")
+
+    spread = figures["port_spread_ss_late_ps"]
+    print(f"spread over {figures['port_registers']} port registers {spread:.1f} ps, "
+          f"limit {args.port_spread_limit_ps:g} ps")
+    if spread > args.port_spread_limit_ps:
+        faults.append(f"spread over the port registers {spread:.1f} ps exceeds {args.port_spread_limit_ps:g} ps "
+                      f"({figures['port_earliest_register']} to {figures['port_latest_register']})")
+
+    print(f"{'macro clock pin':<34}{'clock_ps':>9}{'registers':>10}{'register_ps':>12}{'lead_ps':>9}")
+    for pin, clock, drivers, earliest, lead in macros:
+        if drivers == 0:
+            print(f"{pin:<34}{clock:>9.1f}{drivers:>10}{'-':>12}{'-':>9}")
+            faults.append(f"{pin} checks no input driven by a register")
+            continue
+        print(f"{pin:<34}{clock:>9.1f}{drivers:>10}{earliest:>12.1f}{lead:>9.1f}")
+        if lead < args.macro_lead_min_ps:
+            faults.append(f"{pin} leads its registers by {lead:.1f} ps, under {args.macro_lead_min_ps:g} ps")
+    leads = [row[4] for row in macros if row[2] > 0]
+    if not macros or len(macros) != figures["macro_clock_pins"]:
+        faults.append(f"{len(macros)} macro lines for {figures['macro_clock_pins']} macro clock pins")
+    elif leads:
+        print(f"macro lead {min(leads):.1f} ps at least, limit {args.macro_lead_min_ps:g} ps")
+
+    for fault in faults:
+        print(f"fault: {fault}")
+    if faults:
+        print("clock tree: FAIL")
+        return 1
+    print("clock tree: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
