@@ -13,6 +13,8 @@ power on the workload and the leakage at SS. Cases V1 to V6 concern the work
 plan of release 1.3, which mends the timing models and adds tests for the
 mutants that survived release 1.2. Cases W1 to W9 concern the work plan of
 release 1.4, which places spare cells and proves a change in metal alone.
+Cases C1 to C5 concern the work plan of release 1.5, which designs the
+register clock tree and runs the back end again from placement.
 
 .. list-table::
    :header-rows: 1
@@ -324,9 +326,9 @@ release 1.4, which places spare cells and proves a change in metal alone.
        drop at most 2.4% a rail. The new clock gates are open during reset
        and in shift, as the existing ones are.
      - sign-off ``slack`` and ``ir``, threshold recovery stage
-       (``RECOVER_HOLD_MARGIN``), eco stage (``ECO_HOLD_MARGIN`` 7.0 ps, since
-       sign-off read an input port's hold 1.4 ps below the stage), power
-       record
+       (``RECOVER_HOLD_MARGIN``), eco stage (``ECO_HOLD_MARGIN``, 7.0 ps up to
+       release 1.4 and 8.0 ps from release 1.5, with 2.5 ps for the stage's
+       extraction against sign-off's), power record
    * - V1
      - The testbench and its cases stood in the lock with a pending list of
        ``*``, so the first change to the bench would fail the lock check in
@@ -495,6 +497,73 @@ release 1.4, which places spare cells and proves a change in metal alone.
      - A read of a buffered output is taken on the driver's side of its
        buffer. The proof runs ``make views`` and ``make views-check``.
      - Metal-only change record: ``views`` check of the changed layout
+   * - C1
+     - The SRAM branch arrives at 124 ps at SS and 74.6 ps at FF. With the
+       registers about 60 ps earlier at SS (38 ps at FF) the macros lead the
+       registers that drive them by 17 to 35 ps at FF against the 63 ps that
+       their input hold needs, and about 800 SRAM inputs fail hold or take
+       buffers on the 64-bit buses.
+     - high
+     - The macro gates hang on a macro trunk built after the register tree.
+       The registers that drive an SRAM input and lead it by less than 67 ps
+       at the tree stage are clocked later from leaves of their own (BUFx4f),
+       in up to three rounds, before hold is repaired; their setup into the
+       SRAMs has over 400 ps to spare. The register tree did not come out
+       earlier, so the shortfall was smaller than feared: 482 registers behind
+       38 lead leaves, least lead 62.1 ps against 63 (release 1.4: 50.1 ps).
+     - the tree stage's macro report before and after the lead leaves; ``make
+       clock-check`` (macro lead); sign-off hold at FF in both modes
+   * - C2
+     - A skew bound for each tap balances each region only against itself.
+       Regions differ in register count and the update lanes' gates lie in
+       one region while their registers span two, so one extra buffer level
+       (15 to 20 ps at SS) breaks the 18.8 ps skew and the 11.2 ps
+       port-register spread, and short paths and scan links across regions
+       lose hold at FF.
+     - high
+     - The tree builder builds the whole tree below the taps in one run with
+       the trunk held, so every branch is balanced against the others; the
+       update lanes' gates are taps of their own; the taps are then padded to
+       the latest one. The skew (32.0 ps) and the spread (31.1 ps) stay above
+       the aims, set inside the taps and by the flops' sizing after the tree;
+       the aims stand open.
+     - ``make clock-check`` (skew, spread); the tree stage's ``trunk_arms.txt``;
+       sign-off clocks and hold
+   * - C3
+     - The die centre lies in the 2.16 um gap between two history macros,
+       inside their halos. The nearest legal site is 16.5 um west, so a
+       centre branch point's arms become 14 and 47 um, and nothing lengthens
+       the shorter arm.
+     - medium
+     - Branch buffers that fall on a keep-out are moved to the nearest point
+       outside every keep-out (``free_point``), and arms are matched in delay
+       by the pads and sizes of the tap balance, not in length. A centre
+       buffer was tried and left out: it made every arm 20 ps longer.
+     - the tree stage's report of each arm's delay and each tap's mean
+   * - C4
+     - The recover stage takes every LVT cell whose outputs have slack, and
+       tied spares read unlimited slack, so about 800 spares would go to RVT
+       and a change in metal alone would miss setup. The stitch takes every
+       cell with a scan input, so spare flops with tied clocks would break
+       shift.
+     - high
+     - The spares are placed after the stitch as fixed cells, and left out by
+       name from the stitch, the recover stage and, by dont_touch on the
+       gates and tie nets, every repair. The spare check also checks each
+       spare's threshold.
+     - ``make spare-check`` and its selftest on a copy of the final DEF with
+       one spare moved to RVT; ``make check-scan``
+   * - C5
+     - The mean arrival at the port registers moves by about 60 ps. A top
+       balanced to release 1.4 sees the block's outputs about 40 ps early at
+       the transform block's hold, and its inputs lose about 65 ps.
+     - medium
+     - Release 1.5 is handed over as a clock change: the views and the
+       integration notes give the new insertion delays and mean arrivals
+       against release 1.4, and the top balances again and takes the port
+       timing from the 1.5 views. The mean arrival moved by 13.0 ps at SS
+       and 7.0 ps at FF, later, not earlier.
+     - ``make views-check``; integration notes, Release 1.5
 
 Tags, ages and counts
 ---------------------

@@ -265,6 +265,81 @@ A change that uses a spare flop adds a scan flop to one chain, so its length
 and inversion count in ``fde_chains.tsv`` change, and the views of that
 change must be taken.
 
+Release 1.5
+-----------
+
+Release 1.5 changes no function and no port, and keeps the outline, pins,
+pin order and the M8 to M9 grid of release 1.4 (sign-off's frozen check). The
+block is placed and routed again on that floorplan with a clock tree of new
+design, so it is handed over as a clock change: the top must balance its
+clock tree again against the release 1.5 views and take the port timing from
+them.
+
+The clock pin now drives three BUFx16f beside it: one root a half for the
+register tree, whose arms on M6 and M7 reach four taps and the two update
+lanes' clock gates, and one for the SRAMs' clock gates (Specification, Clock
+tree). The insertion delays and the mean arrival at the port registers, from
+which every port budget counts, moved later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+   * - insertion delay of the timing models at SS, early and late
+     - 124.0 and 256.8 ps
+     - 124.1 and 280.5 ps
+   * - the same at FF
+     - 74.6 and 160.6 ps
+     - 75.7 and 173.3 ps
+   * - mean arrival at the port registers, as sign-off reads it, SS
+     - 250.5 ps
+     - 263.5 ps
+   * - the same at TT
+     - 190.3 ps
+     - 199.9 ps
+   * - the same at FF
+     - 157.0 ps
+     - 164.0 ps
+   * - registers at SS, late, lead registers aside (project's clock report)
+     - 261.9 to 283.4 ps
+     - 263.2 to 295.3 ps
+   * - spread over the port registers at SS (project's clock report)
+     - 10.1 ps
+     - 31.1 ps
+
+A top balanced to release 1.4 therefore sees the block's outputs about 13 ps
+later at SS than it expects (7 ps at FF), and the block's inputs captured
+about 13 ps later, which eats into the top's setup on outputs and hold on inputs until
+the top balances again. The port budgets themselves are unchanged, since they
+count from the block's own mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - against release 1.4
+   * - ``fde.lef``
+     - unchanged outline, pins and obstructions
+   * - ``fde.sdc``, ``fde_shift.sdc``
+     - the same budgets, from a new reference register at the mean arrival
+   * - ``fde.gds``, ``fde.v``, SPEF
+     - placed and routed again; 82,514 cells with 882 spares in 63 clusters
+   * - ``fde_ss.lib``, ``fde_ff.lib``
+     - new insertion delays and port times, to be used as they stand
+   * - ``fde_chains.tsv``
+     - unchanged: the stitch runs before the spares and the tree, on the same
+       placement as at release 1.4
+   * - ``fde_spares.tsv``, ``fde_clock_leaves.tsv``
+     - new: the spares stand in new places, and the leaf table for spare
+       flip-flops lists the new tree's leaves with the gate above each
+
+The spares keep the rules of release 1.4, every kind within 20 um of every
+cell, now placed before the tree as fixed cells (63 clusters, 882 spares). A
+change in metal alone is made and judged as described for release 1.4, on
+the release 1.5 layout and its leaf table.
+
 Configuration
 -------------
 
@@ -397,9 +472,11 @@ each SRAM, so they are estimates.
 Clock
 -----
 
-``clk`` enters at the north edge (x 63.372 um, M5) and drives one BUFx16f, the
-root of the block's tree. The top balances its tree against the insertion
-delay that the timing models give, which the table repeats.
+``clk`` enters at the north edge (x 63.372 um, M5) and drives three BUFx16f
+beside the pin: the roots of the two halves of the register tree and the root
+of the SRAMs' clock gates (Specification, Clock tree). The top balances its
+tree against the insertion delay that the timing models give, which the
+table repeats.
 
 .. list-table::
    :header-rows: 1
@@ -409,14 +486,14 @@ delay that the timing models give, which the table repeats.
      - FF
    * - insertion delay, early (SRAM clock pins) and late (latest register),
        for a clock edge without slew
-     - 124.0 and 256.8 ps (release 1.1: 128.2 and 254.6)
-     - 74.6 and 160.6 ps (release 1.1: 77.5 and 158.8)
+     - 124.1 and 280.5 ps (release 1.4: 124.0 and 256.8)
+     - 75.7 and 173.3 ps (release 1.4: 74.6 and 160.6)
    * - mean arrival at the port registers, as sign-off reads it (derated,
        with a BUFx2 driving the pin)
-     - 250.5 ps
-     - 157.0 ps
-   * - skew over the port registers
-     - 11.2 ps
+     - 263.5 ps (release 1.4: 250.5)
+     - 164.0 ps (release 1.4: 157.0)
+   * - port registers from the mean, as sign-off reads them
+     - within 19.1 ps
      - sign-off reads it at SS
 
 At the pin the clock must meet:
@@ -625,8 +702,9 @@ derates on both sides. On the layout of release 1.3 the worst differences
 A negative setup difference means that the model asks the input to arrive
 earlier than the block needs. The models take an input's setup with every
 output at the largest load of its tables, so the check holds only while no
-output net drives a gate inside the block, which the ``port_buffers`` stage
-of the flow ensures. At release 1.2 the setup of ``td_valid`` differed by
+output net drives a gate inside the block, which the buffers that detailed
+placement puts on such outputs ensure (the port_buffers stage up to release
+1.4). At release 1.2 the setup of ``td_valid`` differed by
 28.7 ps for that reason (Timing models record).
 
 The insertion delays, for a clock edge without slew at the pin, are:

@@ -175,3 +175,38 @@ change uses switch only with commands. The proof took 30 min 10 s from a new
 checkout of release 1.4 (6 min 23 s to make and check the change, 23 min 47
 s for its sign-off) and stays outside CI, beside the 57 min 32 s of ``make
 signoff`` there.
+
+Release 1.5
+-----------
+
+The same two patches were applied again to the release 1.5 layout, which is
+placed, clock-built and routed anew, with the same flow settings of the
+change. ``make metal-eco`` found the same two changed endpoints and one added
+register, copied nine cells and mapped them onto 25 spare gates (12 NOR2, 6
+NAND2, 4 OAI21 and 3 INV, the NOR2 and OAI21 up to 29.9 and 29.3 um from
+their targets), tied two orphan gates (13 pins), and used ``spare_29_dff_0``
+again, now 4.1 um from its target. The flop took the leaf
+``clknet_leaf_65_clknet_tap_north_0`` of the new tree, 19.46 um away, whose
+clock arrives at 149.8 ps at FF against 148.2 ps at the register's four
+neighbours (46 of 52 leaves within 20 um lay near that arrival); the leaf's
+hold went from 24.9 to 22.7 ps, and the new register has 224.5 ps of setup
+and 56.0 ps of hold. It was stitched into chain 6, and 71 nets were routed
+again. The stage's own check after the route read setup +4.1 ps and hold
++8.1 ps in both modes, against +5.4 and +9.6 before.
+
+A first run on a layout whose eco stage had mended hold only to 9.0 ps
+stopped: the change moved the register that the port budgets count from, so
+``scan_out[4]`` fell from 9.0 to 7.96 ps, under the stage's margin of 8.0
+(Eco stage port budgets record). The eco stage now mends every end under
+10.0 ps, and the run above is on that layout.
+
+Its sign-off on its own configuration (the release 1.5 final DEF as the
+start of ``base_layers``), with the whole list, printed in 25 min 46 s::
+
+    SIGNOFF PARTIAL metal_eco (not signed off): 21 passed; not run: design, bench, coverage, mutants, gatesim, antenna, power, ir, rebuilt, levels, goals, faults, record
+
+with setup +7.87 ps, hold +8.99 ps, no cell added, removed, moved or resized
+and 74 nets routed again as sign-off counts them. The run used a copy of
+``signoff/metal_eco.toml`` with the build folder's path changed, so the name
+it printed was that of the copy. Its scan, reset and
+views checks are in the release 1.5 record.

@@ -251,3 +251,30 @@ estimates.
      - 0
      - 0
      - 12,188 cells, 3,036 macros
+   * - `eco stage port budgets <eco_port_budgets.rst>`_
+     - release 1.4 databases and the eco trial, working tree
+     - eco stage and sign-off slack
+     - +6.9
+     - 0
+     - +7.1 (sign-off, func and shift)
+     - 0
+     - 0
+     - 12,188 cells, 3,036 macros
+   * - `clock tree of release 1.5 <clock_tree_1_5.rst>`_, five attempts
+     - working tree on the release 1.4 floorplan
+     - GDS, sign-off power and slack
+     - +9.4 to +10.0
+     - 0
+     - +7.0 to +8.2
+     - 0
+     - 0
+     - 12,246 to 12,418 cells, 3,036 macros
+   * - `release 1.5 <release_1_5.rst>`_
+     - release commit after f8bdafb, working build
+     - GDS, whole sign-off with the release 1.4 floorplan, metal-only change
+     - +9.7
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 12,246 cells, 3,036 macros

@@ -6,79 +6,97 @@ dual-polarized E-band carrier: a 2x2 matrix of complex taps per bin, adapted by
 block LMS, with cross-polar cancellation that follows the phase difference of
 the two polarizations' carrier loops, and 1024-QAM decision-directed carrier
 recovery of each polarization. It is one flat ASAP7 macro, `fde`, clocked at
-1.5 GHz, with ten SRAMs. The design is **signed off** at release 1.4: `make
-signoff` rebuilt release 1.3, checked it by its md5s and placed 62 clusters
-of spare cells on it, and the whole sign-off ended `SIGNOFF PASS` at commit
-f8bdafb, with the power goal and the frozen check judged
-([runs/release_1_4.rst](runs/release_1_4.rst)). The project's own checks
-passed on the same netlist. A change in metal alone was made on that layout
-and signed off on its own configuration
-([runs/metal_eco_proof.rst](runs/metal_eco_proof.rst)). Figures that rest on the typical-only SRAM views
-(timing of paths through the SRAMs, power and static drop) are estimates.
+1.5 GHz, with ten SRAMs. Release 1.5 designs the register clock tree from
+the floorplan (a trunk of its own to taps, the tree builder below them) and
+runs the back end again from placement on the floorplan of release 1.4, with
+the output buffers and the spare clusters placed by the flow. Its whole
+sign-off ended `SIGNOFF PASS` (29 passed, with the power goal and the frozen check judged), and its clock tree misses the
+three aims of the release, which stand open below. A change in metal alone
+was made again on the new layout and judged on its own configuration
+([runs/metal_eco_proof.rst](runs/metal_eco_proof.rst)). Figures that rest on
+the typical-only SRAM views (timing of paths through the SRAMs, power and
+static drop) are estimates.
 
-![routed layout](runs/fde_routed.png)
+![routed layout](runs/fde_routed.png) ![clock tree: trunk and taps in yellow](runs/fde_clock_tree.png)
 
 Targets and results
 -------------------
 
-All figures come from `make signoff` (the whole sign-off and the project's
-own checks) of release 1.4, commit f8bdafb, run from a new checkout,
-whose figures equal those of the run that recorded `runs/signoff.csv`
-([runs/release_1_4.rst](runs/release_1_4.rst)); earlier releases' are in
-their own records. The layout picture is drawn from that layout's final
-DEF.
+All figures come from the whole sign-off of the release 1.5 layout and the
+project's own checks (the sign-off run that recorded `runs/signoff.csv`, final DEF md5 c2fe4468, [runs/release_1_5.rst](runs/release_1_5.rst));
+earlier releases' are in their own records. The pictures are drawn from that
+layout's final DEF: the routed layout, and the clock tree with the trunk and
+taps highlighted over the dim rest of the tree.
 
 | target | limit | measured | checked by |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 667 ps | setup slack +9.7 ps (func, SS), hold +6.3 ps (FF) | sign-off slack |
-| hold kept for the top | 5.5 ps at FF at every end | +6.3 ps | sign-off slack |
-| scan shift | 5 ns | setup +2,279 ps, hold +6.3 ps | sign-off slack |
+| clock at SS, 0.63 V, 100 C | 667 ps | setup slack +9.7 ps (func, SS), hold +9.0 ps (FF) | sign-off slack |
+| hold kept for the top | 5.5 ps at FF at every end | +9.0 ps | sign-off slack |
+| scan shift | 5 ns | setup +2,293 ps, hold +9.0 ps | sign-off slack |
 | uncertainty, derates | 20 ps setup, 8 ps hold, 5% OCV, 10% on SRAMs | as stated in the SDC of each mode | sign-off sdc |
-| I/O budgets | 40% transform streams, 50% `sym_` | as stated, from the mean clock arrival; port-register skew 11.2 ps | sign-off sdc, clocks |
+| I/O budgets | 40% transform streams, 50% `sym_` | as stated, from the mean clock arrival (263.5 ps at SS, release 1.4: 250.5); port registers within 19.1 ps | sign-off sdc, clocks |
 | throughput | 128 cycles a block | 128 | bench, `cycles_per_block` |
 | carrier loop | at most 13 cycles | 10 (RTL and final netlist) | bench, `make check-latency` |
 | sample to error | at most 10 cycles | 9 (RTL and final netlist) | bench, `make check-latency` |
 | outline | near 1.5:1, long edges west and east | core 122.418 x 183.600 um (1.50), die 126.738 x 187.920 um, 23,817 um2 (goal at most 23,817), frozen since release 1.0 | floorplan check, sign-off goals and frozen |
-| utilization | 66% | 66.0% at the floorplan, 67.8% after routing (clock tree and repair), 68.2% with the spares | floorplan check, sign-off placement |
+| utilization | 66% | 66.0% at the floorplan, 68.4% after routing with the spares, clock tree and repair | floorplan check, sign-off placement |
 | routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, straps on M9 | sign-off routing |
 | static drop | 3% per rail, 4 mW an SRAM, of which the block keeps 2.4% | 2.25% (VSS) at the modem's feed lines, estimate; the top may spend 0.6% | sign-off ir |
-| power on the workload | at most 130.9 mW (release 1.2: 10% below release 1.1's 145.4) | 130.45 mW (estimate) | sign-off power and goals |
-| leakage at SS | at most 2.23 mW (release 1.2: 25% below release 1.1's 2.97) | 2.16 mW, and 1.36 mW at FF (estimates) | `checks/leakage.py` on the final report |
-| SLVT share | at most 32% of cells | 7.0% | `checks/vt_share.py` |
+| power on the workload | at most 130.9 mW (release 1.2: 10% below release 1.1's 145.4) | 130.35 mW (estimate), of which the clock tree 8.09 mW | sign-off power and goals |
+| leakage at SS | at most 2.23 mW (release 1.2: 25% below release 1.1's 2.97) | 2.12 mW, and 1.36 mW at FF (estimates) | `checks/leakage.py` on the final report |
+| SLVT share | at most 32% of cells | 7.1% | `checks/vt_share.py` |
 | lane register fanout | at most 24 | 21 | `checks/fanout.py` |
-| cells | about 82,000 placed | 81,245 placed with 868 spares, 76,194 synthesized | sign-off placement, size |
-| spare cells (release 1.4) | each kind within 20 um of every cell, about 1% of the cells, LVT, base layers of release 1.3 kept | 62 clusters, 868 spares (1.07%), worst 19.8 um; placement, clock tree, pins and M8 to M9 kept | `make spare-check`, sign-off frozen |
-| change in metal alone | base layers kept, equal to the patched RTL, timing, DRC and LVS | one spare flop and 25 spare gates; 21 checks of its own configuration passed (frozen, equiv, rtl, slack +9.7 ps and hold +6.9 ps, drc, lvs, routing among them), and its scan, reset and views checks | `make metal-eco-signoff`, `make metal-eco-checks` |
+| cells | about 82,000 placed | 82,514 placed with 882 spares, 76,194 synthesized | sign-off placement, size |
+| spare cells | each kind within 20 um of every cell, about 1% of the cells, LVT, outside the chains | 63 clusters, 882 spares (1.07%), worst 19.9 um, all LVT, placed before the tree as fixed cells | `make spare-check` |
+| frozen floorplan | outline, pins, pin order and M8 to M9 grid of release 1.4 | kept; the pdn stage's DEF equals release 1.4's by md5 | sign-off frozen, own check `release-1.4` |
+| clock tree (release 1.5 aims) | latest register about 190 ps at SS, skew at most 18.8 ps, port-register spread at most 11.2 ps, macro lead at least 63 ps at FF | 295.3 ps (release 1.4: 283.4), 32.1 ps (21.5), 31.1 ps (10.1), 62.1 ps (50.1); open | `make clock-check` |
+| change in metal alone | base layers kept, equal to the patched RTL, timing, DRC and LVS | the release 1.4 patch made again: one spare flop and 25 spare gates; 21 checks of its own configuration passed (frozen with the base layers, equiv, rtl, slack +7.9 ps and hold +9.0 ps, drc, lvs, routing among them), and its scan, reset and views checks | `make metal-eco-signoff`, `make metal-eco-checks` |
 | scan | full scan, 16 chains | 16 chains of 925 or 926 flops, shifted through | `make check-scan` |
-| hand-off views | Liberty at SS and FF, LEF, netlist, SPEF, SDC, GDS, spare and clock-leaf tables | every port arc of the models within 1.5 ps of the block (0.95 ps at FF), 5 ps allowed | `make views-check` |
+| hand-off views | Liberty at SS and FF, LEF, netlist, SPEF, SDC, GDS, spare and clock-leaf tables | every port arc of the models within 1.30 ps of the block (0.66 ps at FF), 5 ps allowed | `make views-check` |
 | DRC, LVS, routing | clean | 0 markers beyond the stock rules, LVS and routing clean | sign-off drc, lvs, routing |
 
-Closed: every target above, at sign-off. Coverage by the design's own bench
-is 100.0% of lines and 99.8% of branches, and the mutants are caught 29 of
-30 over all modules and 19 of 20 in control logic (18 of 20 at the release
-bars, which count the design's own bench alone). Release 1.4 kept the
-placement, clock tree, ports, pins, pin order, outline and M8 to M9 grid of
-release 1.3, as sign-off's frozen check judged, and added 868 spare cells in
-place of fill ([runs/spare_cells.rst](runs/spare_cells.rst)). A sticky
-refusal flag, read back in STATUS, was then built from one spare flop and 25
-spare gates with every base layer kept, and its own sign-off proved the
-changed netlist equal to the patched RTL and passed timing, DRC, LVS and
-routing ([runs/metal_eco_proof.rst](runs/metal_eco_proof.rst)); that change
-stands only as a patch in `eco/proof/`.
+Closed: every target above at sign-off, except the clock tree's aims.
+Coverage by the design's own bench is 100.0% of lines and 99.8% of branches,
+and the mutants are caught 29 of 30 over all modules and 19 of 20 in control
+logic (18 of 20 at the release bars, which count the design's own bench
+alone). Release 1.5 kept the outline, ports, pins, pin order and M8 to M9
+grid of release 1.4, as sign-off's frozen check judged, and placed, built the
+clock tree and routed again ([runs/clock_tree_1_5.rst](runs/clock_tree_1_5.rst)).
+The sticky refusal flag of `eco/proof/` was built again from one spare flop
+and spare gates with every base layer kept, and its own sign-off judged it
+([runs/metal_eco_proof.rst](runs/metal_eco_proof.rst)); that change stands
+only as a patch in `eco/proof/`.
 
 Open and weak points:
 
-- The proof change's decode used more NOR2, OAI21 and NAND2 spares than the
-  clusters near it hold, so 7 of its 25 gates sit 20 to 30 um from their
-  targets. It met timing, but a larger fix in one place would reach further.
+- The designed clock tree misses all three aims of its release (row above,
+  and `clock` in [tb/pending](tb/pending)). Its trunk reaches the taps 67 to
+  140 ps after the pin, as derived, but the tree builder then takes 130 to
+  170 ps below a tap, and the skew is set inside the taps. Five routed
+  attempts missed the aims; the one released is the only one that meets the
+  power goal, which the builder's own tree of release 1.4 misses on this
+  placement by 0.7 mW ([runs/clock_tree_1_5.rst](runs/clock_tree_1_5.rst)).
+- The mean clock arrival at the port registers moved 13 ps later at SS, so
+  the modem top must balance its tree again and take the port timing from
+  the release 1.5 views ([doc/integration.rst](doc/integration.rst), Release
+  1.5).
+- The 482 registers that drive the SRAM inputs are clocked 30 to 50 ps late
+  at SS from leaves of their own, so that the SRAMs lead them by 62.1 ps at
+  FF; the least lead is 0.9 ps short of the 63 ps aim.
+- The eco stage's hold margin is 8.0 ps, not under 7.0: the 5.5 ps kept for
+  the top and 2.5 ps for the stage's extraction, which read ends up to 2.45
+  ps above sign-off on release 1.4 ([runs/eco_port_budgets.rst](runs/eco_port_budgets.rst)).
+  The register that the port budgets count from is nearly a random draw
+  among the 500 within 0.1 ps of the mean, and a change in metal alone moved
+  the ports' hold by 1.0 ps that way.
+- The power goal is met by 0.55 mW. Hold buffers rose to about 2,500
+  with the larger skew.
+- Setup at SS has about 10 ps of slack, since threshold recovery moves every
+  cell with more than 10 ps to spare to a slower threshold, so a fix in metal
+  alone must find its time on each path it lengthens.
 - A change in metal alone is proved by its own partial sign-off and the
   project's checks of scan, reset and views. The bench, mutants and power
   are not run on it, since they describe the released function.
-- The spares raise the leakage at SS by 0.01 mW, leaving 0.07 mW to the
-  limit of 2.23 mW.
-- `.ci/run` took 44 min 39 s beside another sign-off run (50 min 42 s beside
-  `make signoff`), against its aim of 30 minutes; the spares stage adds
-  under a minute of it.
 - Two mutants survive, and no port can show either: an inverted reset term
   in the enable of one carrier-loop stage gate, which only changes whether
   that stage loads during reset, and `u_tapf_x.read_pending` stuck at 1,
@@ -86,30 +104,12 @@ Open and weak points:
   takes. Control mutant 92 (`tapu_rd_en` stuck at 1) is caught only by the
   extra bench that counts the macros' clock pulses, which the release bars
   leave out. The traces are in [runs/mutant_tests.rst](runs/mutant_tests.rst).
-  Sign-off's `patience` setting does not lengthen the mutant check's proofs,
-  which keep their CPU limit of 20 s, so it gave them no answer.
-- The power goal is met by 0.5 mW. The clock tree drew 7.3 to 8.8 mW on
-  layouts that differed only in small changes, so a later placement can
-  cross the goal without any change of the design.
-- Setup at SS has 9.7 ps of slack, since the threshold recovery of release
-  1.2 moved every cell with more than 10 ps to spare to a slower threshold.
-  A fix in metal alone must therefore find its time on each path it
-  lengthens. Hold at FF is +6.3 ps, within the 5.5 ps kept for the top.
-- The `config` run of the bench now refuses 65,539 commands and takes 66,963
-  cycles. The gate-level runs of sign-off took 336 s of simulation on the
-  final netlist, summed over runs, against 137 s at release 1.2.
-- The timing models hold an input's setup at the largest load of every
-  output. The views check stays exact only while no output net drives a
-  gate inside the block, which the flow's `port_buffers` stage ensures.
+- `.ci/run` takes about 45 to 51 minutes, against its aim of 30 minutes.
 - The static drop leaves the modem top 0.6% of the 3%. The worst points are
   the two error-buffer SRAMs. The feed cannot be thinned: at twice the line
   pitch the drop passes 3% ([runs/power_feed.rst](runs/power_feed.rst)).
-- Utilization after routing is 67.8%, above the 66% at which the outline
-  was sized, because of the clock tree and hold buffers, and 68.2% with the
-  spares.
-- The worst setup paths pay about 22 ps between launch and capture clocks,
-  mostly OCV on the tree below their branch point
-  ([runs/clock_spread_and_hold.rst](runs/clock_spread_and_hold.rst)).
+- Utilization after routing is above the 66% at which the outline was sized,
+  because of the clock tree, the hold buffers and the spares.
 - Flat timing across a hierarchy does not apply, since the block is one level.
 - The ECO flow, which rebuilds release 1.1 here, finds changed registers by
   simulating both syntheses on 16,384 patterns, and the equivalence checker
@@ -126,20 +126,19 @@ Releases
 | 1.2 | 59ba6b9 | clock gates on rarely loaded registers and slower thresholds where the slack allows; no change of function | placed and routed anew on the floorplan, pins and power grid of release 1.1, which `make release-start` rebuilds and checks by its md5 | `make signoff`, `--release` and `.ci/run` from new checkouts ([runs/release_1_2.rst](runs/release_1_2.rst)) |
 | 1.3 | f59b755 | a buffer of its own on each output whose net also drove a gate, so that the timing models agree with the block; a bench test of the refused-command counter; no change of function | release 1.2 with five buffers in place of fill, placement and clock tree kept, final DEF md5 fb3bdfb4 | `make signoff`, `--release` and `.ci/run` from new checkouts ([runs/release_1_3.rst](runs/release_1_3.rst)) |
 | 1.4 | f8bdafb | spare cells for changes in metal alone, and a metal-only change proved on one fix; no change of function | release 1.3 with 62 spare clusters in place of fill, placement, clock tree and grid kept, final DEF md5 de0463d5 | `make signoff`, `--release` and `.ci/run` from new checkouts ([runs/release_1_4.rst](runs/release_1_4.rst)) |
+| 1.5 | the release commit after 1.4, named in its record | a register clock tree designed from the floorplan; output buffers and spares placed by the flow; the eco stage's port budgets in sign-off's frame; no change of function | placed and routed again on the release 1.4 floorplan (md5 070e4afd), final DEF md5 c2fe4468 | whole sign-off with `--record` on the layout; the new-checkout runs are in the record ([runs/release_1_5.rst](runs/release_1_5.rst)) |
 
-Release 1.4 changes neither the function nor the RTL, the bench or the test
-cases. The flow runs the stages of release 1.3 unchanged, checks their
-result against the release 1.3 final DEF and netlist (`release/1_3.md5`),
-and then places the spare clusters
-([runs/spare_cells.rst](runs/spare_cells.rst)). The frozen check keeps the
-placement, clock tree, pins and upper grid of release 1.3
-([release/README.rst](release/README.rst)). The modem top takes the new
-netlist and GDS, which hold the spares, and the tables of spares and clock
-leaves; how a later change in metal alone is made and judged is in
-[doc/integration.rst](doc/integration.rst) and
-[eco/README.rst](eco/README.rst). Release 1.3 stays buildable at its own
-commit, whose `make signoff` rebuilds release 1.2, and `make release-start`
-still rebuilds releases 1.0 and 1.1 from the current files.
+Release 1.5 changes neither the function nor the RTL, the bench or the test
+cases (`git diff f8bdafb -- rtl tb tests/cases` shows only the pending
+list). The flow runs synthesis and the floorplan stages of release 1.4
+unchanged, checks the floorplan against release 1.4 by its md5
+(`release/1_4.md5`), and then places, builds the designed clock tree and
+routes again; the output buffers and the spare clusters are now placed by
+the flow before the tree. The frozen check keeps the outline, pins and upper
+grid of release 1.4 ([release/README.rst](release/README.rst)). The modem top
+takes the new views as a clock change. Release 1.4 stays buildable at its
+own commit, and `make release-start` still rebuilds releases 1.0 and 1.1 from
+the current files.
 
 Documents
 ---------
@@ -152,7 +151,7 @@ Documents
 | [doc/design_review.rst](doc/design_review.rst) | the review of the plan: failing cases, fixes and covering runs |
 | [doc/model.rst](doc/model.rst) | the reference model and the closed-loop study |
 | [eco/README.rst](eco/README.rst) | the releases' changes by ECO, changes in metal alone on the spares, the rebuilt start layout and the change stage |
-| [release/README.rst](release/README.rst) | the release 1.3 layout as the start of the frozen check, release 1.2 shown by its md5s, and release 1.1 rebuilt from a patch |
+| [release/README.rst](release/README.rst) | the release 1.4 floorplan as the start of the frozen check, the starts of releases 1.2 to 1.4, and release 1.1 rebuilt from a patch |
 | [runs/](runs/) | the table of runs and a record of each run that decided something |
 
 Building and testing
@@ -168,16 +167,17 @@ each one runs. `build/` holds every result and can be a link to a larger disk.
 |---|---|
 | `make ci` | the test command, which `.ci/run` calls: model self-test, the project's checks on bad inputs, sign-off of the design, bench, coverage and mutants, synthesis, the reset and equivalence checks, placement with its floorplan check and the early sign-off, routing with sign-off's layout checks, equivalence of the final netlist, the leakage, scan, latency, fanout, SLVT and slack checks, and the views; ends with `N passed, N failed` |
 | `make synth` | synthesis into `build/fde/synth/fde.v` |
-| `make place` | floorplan, pins, macros, taps, power grid, scan, placement and the placed timing report |
-| `make route` | clock tree, routing, fill, the recover stage (slower thresholds where the slack allows), the eco stage, the port_buffers stage (a buffer of its own on each output whose net drives a gate), the spares stage, the final database, netlist and GDS, and the final timing report |
-| `make spare-check`, `make spare-check-selftest` | every cell's distance to the nearest spare of each kind on the final DEF, and the same check on a copy with one cluster taken out |
+| `make place` | floorplan, pins, macros, taps, power grid, scan, placement with a buffer of its own on each output whose net drives a gate, and the placed timing report |
+| `make route` | the spares stage, the clock trunk and tree, routing, fill, the recover stage (slower thresholds where the slack allows), the eco stage, the final database, netlist and GDS, and the final timing report |
+| `make spare-check`, `make spare-check-selftest`, `make spare-check-vt-selftest` | every cell's distance to the nearest spare of each kind and every spare's threshold on the final DEF, and the same check on a copy with one cluster taken out and on one with a spare moved to RVT |
+| `make clock-report`, `make clock-check`, `make clock-check-selftest`, `make clock-picture` | the clock tree of the final database: insertion at SS and FF, skew, port-register spread and macro lead against the aims, the same check on a copy with one leaf buffer made weak, and the picture of trunk and taps |
 | `make metal-eco`, `make metal-eco-signoff`, `make metal-eco-checks` | the change of `eco/proof/` made in metal alone on the final database (`build/fde/metal_eco`), its sign-off on `signoff/metal_eco.toml`, and its scan, reset and views checks with the reset check's selftest; outside CI and `make signoff`, 30 minutes in all from a new checkout |
 | `make release-start` | the release 1.1 layout, rebuilt in `build/fde/start_1_1` from the tracked files with `release/1_1.patch` taken back and checked by its md5, and release 1.0 within it ([release/README.rst](release/README.rst)); `make release-patch` writes the patch again after a change, in a clone with history |
 | `make power-breakdown`, `make power-leakage`, `make power-loads` | the power of a sign-off run by unit and kind, the leakage at SS and FF by kind and threshold, and the share of the workload's cycles in which each register group takes a new value, in `build/fde/power` |
 | `make feed`, `make feed-sensitivity` | the feed points of the modem's power lines as sign-off sources (`signoff/feed.toml`), and the drop with thinner feeds |
 | `make views` | the hand-off views in `build/fde/views`: GDS, LEF, Liberty at SS and FF, scan netlist with its chain table, SPEF, SDC, and the tables of spares and clock leaves |
 | `make views-check`, `make views-check-selftest` | the views against the layout, the block's own timing and the scan stitch (see the views in [doc/integration.rst](doc/integration.rst)), and the same check on bad copies of the views |
-| `make signoff` | everything to GDS, the whole sign-off, then the project's own checks (the release 1.2 and 1.3 starts by their md5s and the spare distances among them) and their selftests |
+| `make signoff` | everything to GDS, the whole sign-off, then the project's own checks (`make own-checks`: the release 1.4 floorplan by its md5, the spare distances and the clock tree among them) and their selftests |
 | `make check-selftests` | every own check run on a bad input that it must reject with its fail line (about 2 minutes, [runs/check_selftests.rst](runs/check_selftests.rst)); `make check-selftest` holds the cheap cases that CI runs |
 | `make check-scan`, `make check-latency` | scan shift through every chain, and both latencies, on a netlist |
 | `make equiv` | equivalence of a netlist with the RTL; a layout made by ECO is proved against the synthesized netlist, which is proved against the RTL |
@@ -185,5 +185,6 @@ each one runs. `build/` holds every result and can be a link to a larger disk.
 | `python3 model/closed_loop.py --study` | closed-loop study of the model (outside CI, about 4 minutes) |
 
 A miss of a limit stands in [tb/pending](tb/pending), one row with its
-figure, and the own checks report it as open. The list is empty: every own
-check passes, and sign-off has nothing pending.
+figure, and the own checks report it as open. The list holds one row, the
+clock tree's aims (`clock`); every other own check passes, and sign-off has
+nothing pending.
