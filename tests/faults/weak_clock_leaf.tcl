@@ -36,6 +36,8 @@ if {[llength $leaves] == 0} {
 lassign [lindex [lsort -integer -decreasing -index 0 [lsort -index 1 $leaves]] 0] registers name
 set leaf [$block findInst $name]
 set old [[$leaf getMaster] getName]
+# the clock tree stage holds the tree's cells, and the database refuses to swap a held cell
+$leaf setDoNotTouch 0
 $leaf swapMaster [[ord::get_db] findMaster $::env(FAULT_MASTER)]
 puts "weak_clock_leaf: $name $old is now $::env(FAULT_MASTER), $registers registers behind it"
 write_db $::env(FAULT_OUTPUT)
