@@ -625,7 +625,7 @@ extraction.
    * - ``fde_clock_leaves.tsv``
      - every leaf net of the clock tree with the clock gate above it
        (``none`` for the ungated tree), its number of sinks and their centre
-     - the spares stage
+     - the final stage
      - none
 
 Abstract

@@ -208,5 +208,9 @@ start of ``base_layers``), with the whole list, printed in 25 min 46 s::
 with setup +7.87 ps, hold +8.99 ps, no cell added, removed, moved or resized
 and 74 nets routed again as sign-off counts them. The run used a copy of
 ``signoff/metal_eco.toml`` with the build folder's path changed, so the name
-it printed was that of the copy. Its scan, reset and
-views checks are in the release 1.5 record.
+it printed was that of the copy. The same change made
+again from the committed flow in another build folder gave the same changed
+DEF byte for byte (md5 64628b4e), and ``make metal-eco-checks`` there passed
+its four steps: scan (16 chains, 1,294 shifts), reset-x (the patched copy,
+with its STATUS read), its selftest, and the views of the changed layout
+(14,805 flops in the stitch).

@@ -1,7 +1,7 @@
 Release 1.5
 ===========
 
-Release 1.5 of ``fde`` designs the register clock tree from the floorplan
+Release 1.5 of ``fde`` is commit d771659. It designs the register clock tree from the floorplan
 and runs the back end again from placement on the floorplan of release 1.4.
 It changes neither the function, the RTL, the bench nor the test cases
 (``git diff f8bdafb -- rtl tb tests/cases`` shows only ``tb/pending``). The
@@ -122,8 +122,39 @@ starts behind one clock gate of a carrier-recovery stage and ends behind
 another, whose branches part at the clock pin, so no common clock path takes
 back any of the derate.
 
-Not yet run
------------
+New checkouts
+-------------
 
-``make signoff``, ``--release`` and ``.ci/run`` from a new checkout, and
-``make release-start``, follow in this record once run.
+Each run below started from a depth-1 clone with the locked folder beside it,
+so that ``lock`` was judged.
+
+- Commit 4e97aa6 (the one before the release): ``make signoff THREADS=8``
+  rebuilt everything to GDS in 46 min 22 s and ended ``SIGNOFF PASS fde: 30
+  passed; not applicable: antenna, rebuilt, levels, faults``, with ``lock``,
+  ``frozen``, ``goals`` (130.35 mW) and ``record`` passed. Its final DEF and
+  netlist were equal byte for byte to the recorded layout's (md5s c2fe4468
+  and 1c61b534), and ``release-1.4`` matched the pdn stage's DEF to
+  ``release/1_4.md5`` (070e4afd). Of the own checks 19 passed, ``clock`` was
+  open as listed, and ``clock-selftest`` failed: its fault script tried to
+  swap a leaf buffer that the tree stage holds (``ODB-0368``).
+- Commit d771659 releases that hold in the fault script. In the same
+  checkout, ``make own-checks`` then passed 20 steps with ``clock`` open as
+  listed (5 min 36 s); the selftest's weak leaf clocked its 48 registers far
+  enough late to break the skew limit. Nothing that sign-off or the flow
+  reads changed.
+- ``.ci/run`` at 4e97aa6, beside ``make signoff``: 22 passed, 0 failed, 1
+  open and listed (``clock``), 43 min 15 s (release 1.4: 44 min 39 s and 50
+  min 42 s).
+- ``make release-start`` in the working checkout: releases 1.0 and 1.1
+  rebuilt and matched their md5s (8 min 47 s).
+- ``signoff run signoff/fde.toml --release`` at d771659 in that checkout:
+  ``SIGNOFF PASS fde: 30 passed; not applicable: antenna, rebuilt, levels,
+  faults``, in 19 min 49 s.
+- ``make signoff THREADS=8`` at d771659 from a second new checkout: 44 min
+  11 s, ``SIGNOFF PASS fde: 30 passed; not applicable: antenna, rebuilt,
+  levels, faults``, final DEF and netlist md5s c2fe4468 and 1c61b534 again,
+  and the own checks ``20 passed, 0 failed, 1 open and listed (clock)``, with
+  ``release-1.4`` and every selftest passed.
+
+The change in metal alone of ``eco/proof/`` was made again on this layout and
+signed off on its own configuration (Metal-only change record).

@@ -270,8 +270,8 @@ estimates.
      - 0
      - 12,246 to 12,418 cells, 3,036 macros
    * - `release 1.5 <release_1_5.rst>`_
-     - release commit after f8bdafb, working build
-     - GDS, whole sign-off with the release 1.4 floorplan, metal-only change
+     - d771659, new checkout
+     - GDS, whole sign-off with the release 1.4 floorplan, release bars, own checks, CI, metal-only change
      - +9.7
      - 0
      - +9.0

@@ -9,8 +9,12 @@ recovery of each polarization. It is one flat ASAP7 macro, `fde`, clocked at
 1.5 GHz, with ten SRAMs. Release 1.5 designs the register clock tree from
 the floorplan (a trunk of its own to taps, the tree builder below them) and
 runs the back end again from placement on the floorplan of release 1.4, with
-the output buffers and the spare clusters placed by the flow. Its whole
-sign-off ended `SIGNOFF PASS` (29 passed, with the power goal and the frozen check judged), and its clock tree misses the
+the output buffers and the spare clusters placed by the flow. Release 1.5 is
+commit d771659 and is **signed off**: from a new checkout `make signoff`
+rebuilt it, checked the floorplan against release 1.4 by its md5, and the
+whole sign-off ended `SIGNOFF PASS` (30 passed, with the power goal, the
+frozen check and the record judged), as did `--release`
+([runs/release_1_5.rst](runs/release_1_5.rst)). Its clock tree misses the
 three aims of the release, which stand open below. A change in metal alone
 was made again on the new layout and judged on its own configuration
 ([runs/metal_eco_proof.rst](runs/metal_eco_proof.rst)). Figures that rest on
@@ -23,7 +27,9 @@ Targets and results
 -------------------
 
 All figures come from the whole sign-off of the release 1.5 layout and the
-project's own checks (the sign-off run that recorded `runs/signoff.csv`, final DEF md5 c2fe4468, [runs/release_1_5.rst](runs/release_1_5.rst));
+project's own checks of release 1.5, commit d771659 (the sign-off run that
+recorded `runs/signoff.csv`, final DEF md5 c2fe4468, which `make signoff`
+from a new checkout rebuilt byte for byte, [runs/release_1_5.rst](runs/release_1_5.rst));
 earlier releases' are in their own records. The pictures are drawn from that
 layout's final DEF: the routed layout, and the clock tree with the trunk and
 taps highlighted over the dim rest of the tree.
@@ -73,9 +79,11 @@ Open and weak points:
   and `clock` in [tb/pending](tb/pending)). Its trunk reaches the taps 67 to
   140 ps after the pin, as derived, but the tree builder then takes 130 to
   170 ps below a tap, and the skew is set inside the taps. Five routed
-  attempts missed the aims; the one released is the only one that meets the
-  power goal, which the builder's own tree of release 1.4 misses on this
-  placement by 0.7 mW ([runs/clock_tree_1_5.rst](runs/clock_tree_1_5.rst)).
+  attempts missed the aims, whose best figures were a latest register at
+  279.9 ps, a skew of 31.1 ps, a port-register spread of 17.3 ps and a lead
+  of 62.1 ps, each in another attempt; the one released is the only one that
+  meets the power goal, which the builder's own tree of release 1.4 misses on
+  this placement by 0.7 mW ([runs/clock_tree_1_5.rst](runs/clock_tree_1_5.rst)).
 - The mean clock arrival at the port registers moved 13 ps later at SS, so
   the modem top must balance its tree again and take the port timing from
   the release 1.5 views ([doc/integration.rst](doc/integration.rst), Release
@@ -126,7 +134,7 @@ Releases
 | 1.2 | 59ba6b9 | clock gates on rarely loaded registers and slower thresholds where the slack allows; no change of function | placed and routed anew on the floorplan, pins and power grid of release 1.1, which `make release-start` rebuilds and checks by its md5 | `make signoff`, `--release` and `.ci/run` from new checkouts ([runs/release_1_2.rst](runs/release_1_2.rst)) |
 | 1.3 | f59b755 | a buffer of its own on each output whose net also drove a gate, so that the timing models agree with the block; a bench test of the refused-command counter; no change of function | release 1.2 with five buffers in place of fill, placement and clock tree kept, final DEF md5 fb3bdfb4 | `make signoff`, `--release` and `.ci/run` from new checkouts ([runs/release_1_3.rst](runs/release_1_3.rst)) |
 | 1.4 | f8bdafb | spare cells for changes in metal alone, and a metal-only change proved on one fix; no change of function | release 1.3 with 62 spare clusters in place of fill, placement, clock tree and grid kept, final DEF md5 de0463d5 | `make signoff`, `--release` and `.ci/run` from new checkouts ([runs/release_1_4.rst](runs/release_1_4.rst)) |
-| 1.5 | the release commit after 1.4, named in its record | a register clock tree designed from the floorplan; output buffers and spares placed by the flow; the eco stage's port budgets in sign-off's frame; no change of function | placed and routed again on the release 1.4 floorplan (md5 070e4afd), final DEF md5 c2fe4468 | whole sign-off with `--record` on the layout; the new-checkout runs are in the record ([runs/release_1_5.rst](runs/release_1_5.rst)) |
+| 1.5 | d771659 | a register clock tree designed from the floorplan; output buffers and spares placed by the flow; the eco stage's port budgets in sign-off's frame; no change of function | placed and routed again on the release 1.4 floorplan (md5 070e4afd), final DEF md5 c2fe4468 | `make signoff`, `--release` and `.ci/run` from new checkouts ([runs/release_1_5.rst](runs/release_1_5.rst)) |
 
 Release 1.5 changes neither the function nor the RTL, the bench or the test
 cases (`git diff f8bdafb -- rtl tb tests/cases` shows only the pending
