@@ -243,7 +243,7 @@ clock-check-selftest: $(CLOCK_DB)
 	    --expect '^clock tree: FAIL$$' $(call CLOCK_CHECK,$(CLOCK_FAULT_DIR)/cut.txt)
 
 # the clock nets over the floorplan, with the trunk and its buffers in one colour
-$(CLOCK_PICTURE): $(CLOCK_DEF) $(FLOW_DIR)/clock_picture.tcl $(FLOW_DIR)/shrink_picture.py
+$(CLOCK_PICTURE): $(CLOCK_DEF) $(FLOW_DIR)/clock_picture.tcl $(FLOW_DIR)/picture_layout.tcl $(FLOW_DIR)/shrink_picture.py
 	mkdir -p $(CLOCK_DIR) $(@D)
 	STAGE_INPUT=$(CLOCK_DEF) PICTURE=$(CLOCK_DIR)/clock_tree.png QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_init -exit $(FLOW_DIR)/clock_picture.tcl > $(CLOCK_DIR)/clock_picture.log 2>&1 \

@@ -60,7 +60,7 @@ if {$edits || [dict get $before slew_failing] + [dict get $before capacitance_fa
 if {$edits || [dict get $before setup_failing] > 0} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_remap -skip_cell_moves -skip_last_gasp
 }
-# hold is mended only at the ends under the margin, and only up to it
+# hold is mended at every end under the aim, and only up to it
 if {$edits || $hold_short} {
     repair_timing -hold -hold_margin $hold_aim -hold_missed_only -hold_beyond 0 -skip_cell_moves
 }

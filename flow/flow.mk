@@ -177,7 +177,7 @@ $(FLOW_BUILD)/final_report/summary.txt: $(FLOW_BUILD)/final_report/inputs.md5
 	    $(PNR) $(FLOW_DIR)/final_report.tcl > $(FLOW_BUILD)/final_report/shift.log 2>&1 \
 	    || { tail -n 40 $(FLOW_BUILD)/final_report/shift.log ; exit 1 ; }
 
-$(ROUTED_PICTURE): $(FINAL_BASE).def $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/shrink_picture.py
+$(ROUTED_PICTURE): $(FINAL_BASE).def $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/picture_layout.tcl $(FLOW_DIR)/shrink_picture.py
 	@mkdir -p $(@D)
 	STAGE_INPUT=$(FINAL_BASE).def PICTURE=$(FLOW_BUILD)/final/routed.png PICTURE_LAYERS=routed \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(FLOW_DIR)/picture.tcl \
@@ -192,7 +192,7 @@ final-report: $(FLOW_BUILD)/final_report/summary.txt
 route-picture: $(ROUTED_PICTURE)
 
 # the picture is drawn at full size and then halved into a small palette image
-$(PICTURE): $(PLACE_DB) $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/shrink_picture.py
+$(PICTURE): $(PLACE_DB) $(FLOW_DIR)/picture.tcl $(FLOW_DIR)/picture_layout.tcl $(FLOW_DIR)/shrink_picture.py
 	@mkdir -p $(@D)
 	STAGE_INPUT=$(PLACE_BUILD)/detail_place/detail_place.def PICTURE=$(PLACE_BUILD)/detail_place/placed.png \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(FLOW_DIR)/picture.tcl \
