@@ -191,15 +191,22 @@ spare-check-vt-selftest: $(FINAL_DEF)
 # Skew and the port registers' spread are taken from the late arrivals at SS,
 # the macros' lead from the early ones at FF. CLOCK_DB and CLOCK_DEF can name
 # the files of a released layout outside the build, which have no rule here.
-CLOCK_SKEW_LIMIT_PS := 18.8
+# The bars are release 1.4's figures: skew over the registers 21.5 ps, the
+# port registers' spread 11.2 ps, and 1,570 hold buffers, against which those
+# that the eco stage adds are counted apart. Where lead leaves clock the sram
+# drivers late on purpose, the skew over the other registers stands in for
+# sign-off's skew between registers joined by a path (18.8 ps at release 1.4).
+CLOCK_SKEW_LIMIT_PS := 21.5
+CLOCK_SKEW_APART_LIMIT_PS := 18.8
 CLOCK_PORT_SPREAD_LIMIT_PS := 11.2
-MACRO_LEAD_MIN_PS := 63
+HOLD_BUFFER_LIMIT := 1570
 CLOCK_DB ?= $(FINAL_DIR)/$(TOP).odb
 CLOCK_DEF ?= $(FINAL_DEF)
 CLOCK_DIR := $(BUILD_DIR)/clock_report
 CLOCK_PICTURE := runs/$(TOP)_clock_tree.png
-CLOCK_CHECK = python3 checks/clock_tree.py $(1) --skew-limit-ps $(CLOCK_SKEW_LIMIT_PS) \
-    --port-spread-limit-ps $(CLOCK_PORT_SPREAD_LIMIT_PS) --macro-lead-min-ps $(MACRO_LEAD_MIN_PS)
+CLOCK_CHECK = python3 checks/clock_tree.py $(1) --hold-table $(2) --skew-limit-ps $(CLOCK_SKEW_LIMIT_PS) \
+    --skew-apart-limit-ps $(CLOCK_SKEW_APART_LIMIT_PS) --port-spread-limit-ps $(CLOCK_PORT_SPREAD_LIMIT_PS) \
+    --hold-buffer-limit $(HOLD_BUFFER_LIMIT)
 CLOCK_FAULT_DIR := $(BUILD_DIR)/faults/weak_clock_leaf
 CLOCK_FAULT_MASTER := HB1xp67_ASAP7_75t_L
 CLOCK_SETTINGS := PLATFORM_DIR FLOW_VT FLOW_DONT_USE ROUTING_LAYERS CLOCK_ROUTING_LAYERS CLOCK_WIRE_LAYER
@@ -213,22 +220,32 @@ define clock_report
 endef
 
 $(CLOCK_DIR)/inputs.md5: $(CLOCK_DB) FORCE
-	$(call update_stamp,$(CLOCK_DB) $(FLOW_DIR)/clock_report.tcl $(FLOW_DIR)/load.tcl $(FLOW_SDC) \
+	$(call update_stamp,$(CLOCK_DB) $(FLOW_DIR)/clock_report.tcl $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/load.tcl $(FLOW_SDC) \
 	    $(SDC_HELPER_DIR)/sdc.tcl,$(foreach v,$(CLOCK_SETTINGS),$(v)=$($(v))))
 
 $(CLOCK_DIR)/clock_tree.txt: $(CLOCK_DIR)/inputs.md5
 	$(call clock_report,$(CLOCK_DB),$(CLOCK_DIR))
 
+# hold buffers by stage and place, from the stages' DEFs of the build
+HOLD_STAGES := detail_place spares cts groute fill droute recover eco
+HOLD_DEFS ?= $(foreach stage,$(HOLD_STAGES),$(stage):$(BUILD_DIR)/$(stage)/$(stage).def) final:$(CLOCK_DEF)
+$(CLOCK_DIR)/hold_buffers.txt: $(foreach item,$(HOLD_DEFS),$(lastword $(subst :, ,$(item)))) $(FLOW_DIR)/hold_buffers.py
+	mkdir -p $(@D)
+	python3 $(FLOW_DIR)/hold_buffers.py $(HOLD_DEFS) --out $@ > /dev/null
+
 .PHONY: clock-report clock-check clock-check-selftest clock-picture
 clock-report: $(CLOCK_DIR)/clock_tree.txt
 
-clock-check: $(CLOCK_DIR)/clock_tree.txt
-	$(call CLOCK_CHECK,$<)
+clock-report: $(CLOCK_DIR)/hold_buffers.txt
+
+clock-check: $(CLOCK_DIR)/clock_tree.txt $(CLOCK_DIR)/hold_buffers.txt
+	$(call CLOCK_CHECK,$<,$(CLOCK_DIR)/hold_buffers.txt)
 
 # The check must fail on a copy of the database with the leaf buffer of the
 # most registers swapped to the hold buffer HB1xp67, which clocks them some
-# 175 ps late at SS, and on its table cut short.
-clock-check-selftest: $(CLOCK_DB)
+# 175 ps late at SS, on its table cut short, and on a hold table with one
+# buffer over the bar.
+clock-check-selftest: $(CLOCK_DB) $(CLOCK_DIR)/hold_buffers.txt
 	mkdir -p $(CLOCK_FAULT_DIR)
 	FAULT_INPUT=$(CLOCK_DB) FAULT_OUTPUT=$(CLOCK_FAULT_DIR)/$(TOP).odb FAULT_CLOCK=$(CLOCK_PORT) \
 	    FAULT_MASTER=$(CLOCK_FAULT_MASTER) $(PNR) tests/faults/weak_clock_leaf.tcl \
@@ -237,12 +254,16 @@ clock-check-selftest: $(CLOCK_DB)
 	$(call clock_report,$(CLOCK_FAULT_DIR)/$(TOP).odb,$(CLOCK_FAULT_DIR))
 	$(call EXPECT_FAILURE,clock) \
 	    --expect '^fault: skew over all registers ([5-9][0-9]|[1-9][0-9][0-9]+)\.[0-9] ps exceeds $(CLOCK_SKEW_LIMIT_PS) ps' \
-	    --expect '^clock tree: FAIL$$' $(call CLOCK_CHECK,$(CLOCK_FAULT_DIR)/clock_tree.txt)
+	    --expect '^clock tree: FAIL$$' $(call CLOCK_CHECK,$(CLOCK_FAULT_DIR)/clock_tree.txt,$(CLOCK_DIR)/hold_buffers.txt)
 	sed '/^port_spread_ss_late_ps/,$$d' $(CLOCK_FAULT_DIR)/clock_tree.txt > $(CLOCK_FAULT_DIR)/cut.txt
 	$(call EXPECT_FAILURE,clock-cut) --expect '^fault: port_spread_ss_late_ps missing from ' \
-	    --expect '^clock tree: FAIL$$' $(call CLOCK_CHECK,$(CLOCK_FAULT_DIR)/cut.txt)
+	    --expect '^clock tree: FAIL$$' $(call CLOCK_CHECK,$(CLOCK_FAULT_DIR)/cut.txt,$(CLOCK_DIR)/hold_buffers.txt)
+	sed 's/^hold_buffers_without_eco .*/hold_buffers_without_eco $(shell echo $$(($(HOLD_BUFFER_LIMIT) + 1)))/' \
+	    $(CLOCK_DIR)/hold_buffers.txt > $(CLOCK_FAULT_DIR)/hold_over.txt
+	$(call EXPECT_FAILURE,clock-hold) --expect '^fault: $(shell echo $$(($(HOLD_BUFFER_LIMIT) + 1))) hold buffers before the eco stage exceed ' \
+	    --expect '^clock tree: FAIL$$' $(call CLOCK_CHECK,$(CLOCK_DIR)/clock_tree.txt,$(CLOCK_FAULT_DIR)/hold_over.txt)
 
-# the clock nets over the floorplan, with the trunk and its buffers in one colour
+# the clock nets over the floorplan, with those above the leaves in one colour
 $(CLOCK_PICTURE): $(CLOCK_DEF) $(FLOW_DIR)/clock_picture.tcl $(FLOW_DIR)/picture_layout.tcl $(FLOW_DIR)/shrink_picture.py
 	mkdir -p $(CLOCK_DIR) $(@D)
 	STAGE_INPUT=$(CLOCK_DEF) PICTURE=$(CLOCK_DIR)/clock_tree.png QT_QPA_PLATFORM=offscreen \

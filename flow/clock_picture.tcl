@@ -1,28 +1,27 @@
 source $::env(FLOW_DIR)/picture_layout.tcl
 set block [ord::get_db_block]
 
-# trunk and the rest of the tree
-set trunk_nets 0
+# the tree's nets above its leaves, the sram branch and the lead leaves, over the rest
+set upper {}
+set leaf_nets 0
 set other_nets 0
 foreach net [$block getNets] {
-    if {[string match clknet_trunk* [$net getName]]} {
-        incr trunk_nets
-    } elseif {[$net getSigType] eq "CLOCK"} {
+    set name [$net getName]
+    if {[$net getSigType] ne "CLOCK"} continue
+    if {[string match clknet_leaf_* $name]} {
+        incr leaf_nets
+    } elseif {[string match clknet_* $name]} {
+        lappend upper $name
+    } else {
         incr other_nets
     }
 }
-set trunk_buffers 0
-set tap_buffers 0
-foreach inst [$block getInsts] {
-    if {[string match clkbuf_trunk_* [$inst getName]]} { incr trunk_buffers }
-    if {[string match clkbuf_tap_* [$inst getName]]} { incr tap_buffers }
-}
-puts "clock_picture: $trunk_nets trunk nets, $trunk_buffers trunk buffers, $tap_buffers tap buffers,\
-    $other_nets other clock nets"
+puts "clock_picture: [llength $upper] clock nets above the leaves, $leaf_nets leaf nets, $other_nets other clock nets"
 
 # Highlights need the window, so it is opened offscreen for the drawing alone.
-# Every clock net is drawn in one dim colour and the trunk over it in yellow
-# (highlight group 1). A layout without a trunk is drawn all dim.
+# Every clock net is drawn in one dim colour and the nets above the leaves,
+# the sram branch and the lead leaves among them, over it in yellow
+# (highlight group 1).
 set drawing {
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Layers/*" visible true
@@ -34,11 +33,12 @@ set drawing {
     gui::set_display_controls "Shape Types/Routing/*" visible true
     gui::set_display_controls "Instances/Macro" visible true
     gui::set_display_controls "Misc/Highlight selected" visible true
-    set highlighted [select -type Net -name clknet_trunk* -highlight 1]
-    incr highlighted [select -type Inst -name clkbuf_trunk_* -highlight 1]
-    incr highlighted [select -type Inst -name clkbuf_tap_* -highlight 1]
+    set highlighted 0
+    foreach name $upper {
+        incr highlighted [select -type Net -name $name -highlight 1]
+    }
     gui::clear_selections
-    puts "clock_picture: $highlighted trunk objects highlighted"
+    puts "clock_picture: $highlighted nets highlighted"
     gui::fit
     save_image -width 800 $::env(PICTURE)
 }

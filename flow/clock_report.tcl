@@ -1,48 +1,35 @@
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/clock_tree.tcl
 
-# parasitics of the routed wires, from the kit's one set of rules for both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+# parasitics of the routed wires, from the kit's one set of rules for both
+# corners; before routing, the estimate that load.tcl has made stands
+set wires estimated
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set wires extracted
+        break
+    }
+}
+if {$wires eq "extracted"} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+}
 
 set clock_name [get_name [lindex [all_clocks] 0]]
 
-# early and late arrival of the rising clock edge at a pin, empty where the clock does not reach
-proc rise_arrivals {pin scene} {
-    global clock_name
-    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
-    if {[regexp "\\($clock_name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-        return [list $early $late]
-    }
-    return {}
-}
-
-# clock tree cells
-# The walk starts at the clock port and goes on through every buffer, inverter
-# and clock gate. A gate counts as a macro gate where it drives a macro pin.
+# clock tree cells, by kind; a gate counts as a macro gate where it drives a macro pin
 set counts [dict create clock_buffers 0 clock_inverters 0 register_clock_gates 0 macro_clock_gates 0]
-set nets [list [[$block findBTerm $clock_name] getNet]]
-while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} continue
-        set cell [sta::db_inst_to_sta $inst]
-        if {[get_property $cell is_buffer]} {
-            dict incr counts clock_buffers
-        } elseif {[get_property $cell is_inverter]} {
-            dict incr counts clock_inverters
-        } elseif {[get_property $cell is_clock_gate]} {
-            set kind register_clock_gates
-            foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
-                if {[[[$load getInst] getMaster] isBlock]} { set kind macro_clock_gates }
-            }
-            dict incr counts $kind
-        } else {
-            continue
+foreach inst [clock_tree_cells] {
+    set cell [sta::db_inst_to_sta $inst]
+    if {[get_property $cell is_buffer]} {
+        dict incr counts clock_buffers
+    } elseif {[get_property $cell is_inverter]} {
+        dict incr counts clock_inverters
+    } elseif {[get_property $cell is_clock_gate]} {
+        set kind register_clock_gates
+        foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[[[$load getInst] getMaster] isBlock]} { set kind macro_clock_gates }
         }
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
-        }
+        dict incr counts $kind
     }
 }
 
@@ -55,8 +42,8 @@ set unclocked 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
     set name [get_full_name [get_property $pin instance]]
     if {[[[$block findInst $name] getMaster] isBlock]} continue
-    set ss [rise_arrivals $pin ss]
-    set ff [rise_arrivals $pin ff]
+    set ss [clock_arrival $pin ss]
+    set ff [clock_arrival $pin ff]
     if {$ss eq {} || $ff eq {}} {
         incr unclocked
         continue
@@ -69,16 +56,13 @@ if {[dict size $arrivals] == 0} {
 }
 set columns {ss_early ss_late ff_early ff_late}
 
-# registers that drive the srams, clocked late on purpose from leaves of their
-# own (the lead buffers of the clock tree stage), are left out of insertion and
-# skew and reported apart
-set tree $arrivals
+# registers clocked late on purpose from leaves of their own (the lead buffers
+# of the clock tree stage), counted and reported apart
 set lead [dict create]
 dict for {name values} $arrivals {
     foreach iterm [[[[$block findInst $name] findITerm CLK] getNet] getITerms] {
         if {[$iterm isOutputSignal] && [string match clkbuf_lead_* [[$iterm getInst] getName]]} {
             dict set lead $name $values
-            dict unset tree $name
         }
     }
 }
@@ -115,6 +99,7 @@ if {[llength $port_registers] == 0} {
 # macro clock pins and the registers that drive the inputs each one checks
 # The input pins of a clock are those whose setup and hold arcs start at it.
 set macro_rows {}
+set sram_drivers [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set macro [sta::db_inst_to_sta $inst]
@@ -132,7 +117,7 @@ foreach inst [$block getInsts] {
     }
     foreach clock_pin [lsort [dict keys $checked]] {
         set pin [dict get $clocks $clock_pin]
-        set clock_arrival [lindex [rise_arrivals $pin ff] 0]
+        set clock_arrival [lindex [clock_arrival $pin ff] 0]
         if {$clock_arrival eq {}} {
             error "clock_report: no rising clock at [get_full_name $pin]"
         }
@@ -142,6 +127,7 @@ foreach inst [$block getInsts] {
             if {[dict exists $clock_pins $name]} { lappend drivers [dict get $clock_pins $name] }
         }
         set drivers [lsort -unique $drivers]
+        foreach name $drivers { dict set sram_drivers $name 1 }
         set earliest {}
         foreach name $drivers {
             set early [lindex [dict get $arrivals $name] 2]
@@ -153,6 +139,7 @@ foreach inst [$block getInsts] {
 
 # report
 set report [open $::env(CLOCK_REPORT) w]
+puts $report "wires $wires"
 puts $report "registers [dict size $arrivals]"
 puts $report "unclocked_registers $unclocked"
 dict for {key count} $counts { puts $report "$key $count" }
@@ -160,8 +147,9 @@ dict for {key count} $counts { puts $report "$key $count" }
 puts $report "lead_registers [dict size $lead]"
 set lead_late [lmap {name values} $lead {lindex $values 1}]
 puts $report [format "lead_ss_late_max_ps %.1f" [expr {[llength $lead_late] ? [tcl::mathfunc::max {*}$lead_late] : 0.0}]]
+# insertion and skew over all registers
 foreach column $columns index {0 1 2 3} {
-    set sorted [lsort -real -index 1 [lmap {name values} $tree {list $name [lindex $values $index]}]]
+    set sorted [lsort -real -index 1 [lmap {name values} $arrivals {list $name [lindex $values $index]}]]
     set first($column) [lindex $sorted 0]
     set last($column) [lindex $sorted end]
     puts $report [format "insertion_%s_min_ps %.1f" $column [lindex $first($column) 1]]
@@ -170,6 +158,16 @@ foreach column $columns index {0 1 2 3} {
 puts $report [format "skew_ss_late_ps %.1f" [expr {[lindex $last(ss_late) 1] - [lindex $first(ss_late) 1]}]]
 puts $report "skew_earliest_register [lindex $first(ss_late) 0]"
 puts $report "skew_latest_register [lindex $last(ss_late) 0]"
+
+# and with the registers that drive sram inputs taken apart
+puts $report "sram_driver_registers [dict size $sram_drivers]"
+set apart [lsort -real -index 1 [lmap {name values} $arrivals {
+    if {[dict exists $sram_drivers $name]} continue
+    list $name [lindex $values 1]
+}]]
+puts $report [format "skew_apart_ss_late_ps %.1f" [expr {[lindex $apart end 1] - [lindex $apart 0 1]}]]
+puts $report "skew_apart_earliest_register [lindex $apart 0 0]"
+puts $report "skew_apart_latest_register [lindex $apart end 0]"
 
 puts $report "port_registers [llength $port_registers]"
 puts $report "port_registers_capture [llength $capture]"

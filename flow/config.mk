@@ -67,47 +67,30 @@ export PLACE_SEED       ?= 1
 export PORT_BUFFER      ?= BUFx2_ASAP7_75t_L
 
 # clock tree
-# A trunk of BUFx16f on M6 and M7 at double width and spacing: one root buffer
-# a half at the clock pin, whose arms reach a tap in each register region, and
-# one more at the pin for the macro trunk, whose buffer a half stands at the
-# centre of that half's macro clock gates. Regions are the rows south of, beside
-# and north of the history macros (CLOCK_TAP_ROWS, um from the core's lower
-# edge), split at the clock pin (CLOCK_TAP_COLUMNS). A clock gate with more
-# than CLOCK_GATE_TAP_SINKS registers, an update lane's, is a tap of its own.
-# The tree builder builds below each tap, and the earlier taps are then padded
-# to the latest one.
+# The tree builder builds the register tree from a BUFx16f root at the clock
+# pin, with leaf clusters of up to 40 sinks. With the builder's own clusters the
+# branches of the ungated registers took 374 buffers and 5.6 mW of the tree's
+# 8.5 mW on the workload; on the placement of release 1.2 the tree had 688
+# buffers with these against 900 with its own. The sram clock gates hang on a
+# BUFx12f a half, on the net after the root buffer.
 export CLOCK_WIRE_LAYER ?= M5
 export CLOCK_ROUTING_LAYERS ?= M4-M7
-export CLOCK_TRUNK_LAYERS ?= M6:M7
-export CLOCK_TRUNK_BUFFER ?= BUFx16f_ASAP7_75t_L
-export CLOCK_TAP_BUFFER ?= BUFx16f_ASAP7_75t_L
-export CLOCK_TAP_ROWS   ?= 65.88 117.72
-export CLOCK_TAP_COLUMNS ?= 61.2
-export CLOCK_TAP_MIN_SINKS ?= 300
-export CLOCK_GATE_TAP_SINKS ?= 1000
-export CLOCK_GATE_TAP_CELL ?= ICGx5_ASAP7_75t_L
-export CLOCK_PAD_BUFFER ?= BUFx4f_ASAP7_75t_L
-export CLOCK_PAD_DELAY  ?= 12
-export CLOCK_PAD_LIMIT  ?= 4
-export CLOCK_TAP_SIZES  ?= BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L \
-                           BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L
-export CLOCK_GATE_TAP_SIZES ?= ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx2_ASAP7_75t_L
-# the srams lead the registers that drive them by 50 ps of hold, 8 ps of
+export CTS_ROOT_BUFFER  ?= BUFx16f_ASAP7_75t_L
+export CTS_BUFFERS      ?= BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export CTS_MAX_SKEW     ?= 25
+export CTS_CLUSTER_SIZE ?= 40
+export CTS_MACRO_CLOCK_PINS ?= clk rclk wclk
+export CTS_MACRO_GATE   ?= ICGx5_ASAP7_75t_L
+export CTS_MACRO_BUFFER ?= BUFx12f_ASAP7_75t_L
+# The hold of the sram inputs: by hold buffers on the inputs (buffers), or by
+# clocking the registers that drive them later from leaves of their own
+# (leaves). The srams lead those registers by 50 ps of hold, 8 ps of
 # uncertainty and 5 ps of derate at FF, 63 ps, and 4 ps more are kept at the
-# tree stage because routing took up to 4 ps of the lead
+# tree stage because routing took up to 4 ps of the lead.
+export CLOCK_SRAM_HOLD  ?= buffers
 export CLOCK_MACRO_LEAD ?= 67
 export CLOCK_LEAD_BUFFER ?= BUFx4f_ASAP7_75t_L
 export CLOCK_MACRO_ROUNDS ?= 3
-export CTS_BUFFERS      ?= BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
-export CTS_MAX_SKEW     ?= 25
-# Leaf clusters of up to 48 sinks on BUFx8. Below the trunk, leaves of 64 on
-# BUFx12f gave 131.9 mW on the workload and leaves of 48 on BUFx12f 132.8 mW,
-# against the goal of 130.9; these gave 130.3 mW, with 113 buffers above the
-# leaves instead of 194.
-export CTS_CLUSTER_SIZE ?= 48
-export CTS_SINK_BUFFER  ?= BUFx8_ASAP7_75t_L
-export CTS_MACRO_CLOCK_PINS ?= clk rclk wclk
-export CTS_MACRO_GATE   ?= ICGx5_ASAP7_75t_L
 export SETUP_MARGIN     ?= 10
 # hold is repaired only where it misses the margin, and only up to it; the
 # margin allows for a top, where hold reads a few ps worse than in the block
@@ -151,6 +134,20 @@ export SPARE_DISTANCE   ?= 20
 # edits.
 export ECO_SLEW_MARGIN  ?= 10
 export ECO_HOLD_MARGIN  ?= 8.0
+# The clock tree's cells are sized on the extracted wires where their
+# registers' mean arrival lies more than this many ps from the mean of all
+# registers (no sizing where empty), with the sizes of
+# ECO_CLOCK_BALANCE_BUFFERS and ECO_CLOCK_BALANCE_GATES and the mean taken
+# over ECO_CLOCK_BALANCE_SAMPLE registers below a cell. On the routed layout
+# the leaves' means spread over 24 ps while the registers of one leaf lie
+# within 4 ps of each other; sized, the port registers' spread fell from 19.9
+# to 11.5 ps.
+export ECO_CLOCK_BALANCE_BAND ?= 2
+export ECO_CLOCK_BALANCE_SAMPLE ?= 48
+export ECO_CLOCK_BALANCE_BUFFERS ?= BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+                                    BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export ECO_CLOCK_BALANCE_GATES ?= ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L \
+                                  ICGx5_ASAP7_75t_L
 export ECO_HOLD_REPAIR_AIM ?= 2.0
 export ECO_CAP_MARGIN   ?= 10
 export ECO_SHIFT_SDC    ?= constraints/$(DESIGN_NAME)_shift.sdc

@@ -5,6 +5,8 @@ set rules $platform/rcx_patterns.rules
 set edits [expr {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""}]
 
 source $::env(FLOW_DIR)/routed_checks.tcl
+source $::env(FLOW_DIR)/clock_tree.tcl
+set balance [expr {$::env(ECO_CLOCK_BALANCE_BAND) ne ""}]
 
 set before [check_extracted before]
 set summary_lines {}
@@ -19,7 +21,7 @@ set hold_short [expr {[dict get $before hold_wns_ps] < $hold_aim}]
 set shift_hold_short [expr {[dict get $before shift_hold_wns_ps] < $hold_aim}]
 
 # a clean database is passed on as a copy of its file, so the final views stay byte for byte
-if {[failures $before] == 0 && !$edits && !$hold_short && !$shift_hold_short} {
+if {[failures $before] == 0 && !$edits && !$balance && !$hold_short && !$shift_hold_short} {
     puts "eco: no setup, hold, slew, capacitance or fanout violation in mode func or shift, database unchanged"
     file copy -force $::env(STAGE_INPUT) $stage_dir/eco.odb
     file copy -force [file rootname $::env(STAGE_INPUT)].def $stage_dir/eco.def
@@ -43,6 +45,16 @@ foreach net [$block getNets] {
     dict set old_nets [$net getName] [net_pins $net]
 }
 
+# clock balance
+# With ECO_CLOCK_BALANCE_BAND set, the cells of the clock tree are sized on
+# the extracted wires (balance_tree in clock_tree.tcl) before the repair, which
+# then mends every mode as after edits.
+set sized {}
+if {$balance} {
+    set sized [balance_tree $::env(ECO_CLOCK_BALANCE_BAND)]
+}
+set mend_all [expr {$edits || [llength $sized] > 0}]
+
 # repair
 # Cells are sized and buffered only. Logic is not rebuilt and the clock tree
 # stays, so that the frozen logic and clock tree checks still hold.
@@ -51,24 +63,24 @@ global_route -start_incremental
 if {$edits} {
     source $::env(ECO_EDITS)
 }
-if {$edits || [dict get $before slew_failing] + [dict get $before capacitance_failing]
+if {$mend_all || [dict get $before slew_failing] + [dict get $before capacitance_failing]
         + [dict get $before fanout_failing] > 0} {
     with_scan_enable_free {
         repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
     }
 }
-if {$edits || [dict get $before setup_failing] > 0} {
+if {$mend_all || [dict get $before setup_failing] > 0} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_remap -skip_cell_moves -skip_last_gasp
 }
 # hold is mended at every end under the aim, and only up to it
-if {$edits || $hold_short} {
+if {$mend_all || $hold_short} {
     repair_timing -hold -hold_margin $hold_aim -hold_missed_only -hold_beyond 0 -skip_cell_moves
 }
 
 # hold in mode shift
 # The repair in shift guards the setup of shift alone, so func setup is
 # timed again afterwards and repaired if an end now fails.
-if {$edits || $shift_hold_short} {
+if {$mend_all || $shift_hold_short} {
     read_constraints $::env(ECO_SHIFT_SDC)
     repair_timing -hold -hold_margin $hold_aim -hold_missed_only -hold_beyond 0 -skip_cell_moves
     read_constraints $::env(FLOW_SDC)
