@@ -14,7 +14,9 @@ plan of release 1.3, which mends the timing models and adds tests for the
 mutants that survived release 1.2. Cases W1 to W9 concern the work plan of
 release 1.4, which places spare cells and proves a change in metal alone.
 Cases C1 to C5 concern the work plan of release 1.5, which designs the
-register clock tree and runs the back end again from placement.
+register clock tree and runs the back end again from placement. Cases K1 and
+K2 concern the work plan of release 1.6, which restores the tree builder's
+own tree in the flow of release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -564,6 +566,42 @@ register clock tree and runs the back end again from placement.
        timing from the 1.5 views. The mean arrival moved by 13.0 ps at SS
        and 7.0 ps at FF, later, not earlier.
      - ``make views-check``; integration notes, Release 1.5
+   * - K1
+     - The builder's tree cannot come back to release 1.4's figures in the
+       release 1.5 flow by the spares alone. With release 1.4's settings on
+       the release 1.5 placement it read a macro lead of 56.5 ps, 2,000 hold
+       buffers and 131.64 mW; the release 1.5 flow also gives lead leaves to
+       SRAM-driving registers short of 67 ps, which set sign-off's skew
+       between joined registers at 54.6 ps, and the eco stage mends every end
+       under 10 ps in both modes.
+     - high
+     - Both SRAM methods are built on the same placement and tree, hold
+       buffers on the macro inputs (release 1.4) and lead leaves (release
+       1.5), and the one with fewer hold buffers in all is released; hold
+       buffers are counted by stage and by where they stand
+       (``flow/hold_buffers.py``); skew is also reported with the SRAM drivers
+       apart; the hold-buffer bar is release 1.4's 1,570 with the eco stage's
+       additions counted apart. No SRAM input needed a hold buffer: on the
+       released tree the hold repair alone gave 2,062 hold buffers in all
+       against 2,336 with 12 lead leaves, which also drew 0.73 mW more and
+       missed the power goal; the three tree attempts left the bars of
+       skew, spread and hold buffers missed (pending list).
+     - release 1.6 comparison table (Release 1.6 record); clock tree record of
+       release 1.6; ``make clock-check``; sign-off clocks and hold at FF
+   * - K2
+     - A shorter register tree takes away the SRAM lead. The SRAMs are
+       clocked at 78 to 91 ps at FF through the pin buffer, the sram branch
+       and their gates, and the registers that drive their inputs must follow
+       by 63 ps; early FF is about 0.52 of late SS, so a tree whose latest
+       register reaches about 250 ps at SS leaves the 768 driving registers
+       up to about 37 ps short.
+     - medium
+     - The specification derives the earliest SRAM clock at FF and the floor
+       that it sets on the driving registers' arrival, and closes the
+       insertion aim of release 1.5 by that derivation; no shorter tree is
+       tried.
+     - specification, Clock tree; the pending list's ``clock`` row now names
+       the release 1.6 bars
 
 Tags, ages and counts
 ---------------------

@@ -340,6 +340,95 @@ cell, now placed before the tree as fixed cells (63 clusters, 882 spares). A
 change in metal alone is made and judged as described for release 1.4, on
 the release 1.5 layout and its leaf table.
 
+Release 1.6
+-----------
+
+Release 1.6 changes no function and no port, and keeps the outline, pins,
+pin order and the M8 to M9 grid of release 1.4 (sign-off's frozen check).
+The block is placed and routed again with the tree builder's own clock tree,
+as at release 1.4, so it is handed over as a clock change once more: the top
+must balance its clock tree again against the release 1.6 views and take the
+port timing from them.
+
+The clock pin drives one BUFx16f, the root of the register tree, and the
+SRAMs' clock gates hang on a BUFx12f a half on the net after it, as at
+release 1.4 (Specification, Clock tree). The insertion delays and the mean
+arrival at the port registers, from which every port budget counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - release 1.5
+     - release 1.6
+   * - insertion delay of the timing models at SS, early and late (rising clock, least input slew)
+     - 124.0 and 256.8 ps
+     - 124.1 and 280.5 ps
+     - 126.3 and 279.1 ps
+   * - the same at FF
+     - 74.6 and 160.6 ps
+     - 75.7 and 173.3 ps
+     - 76.5 and 173.7 ps
+   * - mean arrival at the port registers, as sign-off reads it, SS
+     - 250.5 ps
+     - 263.5 ps
+     - 270.6 ps
+   * - the same at TT
+     - 190.3 ps
+     - 199.9 ps
+     - 204.1 ps
+   * - the same at FF
+     - 157.0 ps
+     - 164.0 ps
+     - 167.3 ps
+   * - port registers from their mean, SS (sign-off)
+     -
+     - within 19.1 ps
+     - within 7.0 ps
+   * - registers at SS, late (project's clock report)
+     - 261.9 to 283.4 ps
+     - 263.2 to 295.3 ps, lead registers to 322.5
+     - 283.6 to 308.5 ps
+   * - spread over the port registers at SS (project's clock report)
+     - 10.1 ps
+     - 31.1 ps
+     - 11.5 ps
+
+A top balanced to release 1.5 therefore sees the block's outputs about
+7 ps later at SS than it expects (3 ps at FF), and one balanced to
+release 1.4 about 20 ps (10 at FF); the block's inputs are
+captured as much later. The port budgets themselves are unchanged, since
+they count from the block's own mean arrival, and the port registers now lie
+closer to that mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - against release 1.5
+   * - ``fde.lef``
+     - unchanged, byte for byte
+   * - ``fde.sdc``, ``fde_shift.sdc``
+     - the same budgets, from a new reference register at the mean arrival
+   * - ``fde.gds``, ``fde.v``, SPEF
+     - placed and routed again; 82,139 cells with the same 882 spares
+   * - ``fde_ss.lib``, ``fde_ff.lib``
+     - new insertion delays and port times, to be used as they stand
+   * - ``fde_chains.tsv``
+     - the same chains, flops and order; the count of inversions along each
+       chain changed with the hold cells
+   * - ``fde_spares.tsv``
+     - unchanged: the spares stage runs on the same placement
+   * - ``fde_clock_leaves.tsv``
+     - new: the leaf table for spare flip-flops lists the builder's leaves
+       with the gate above each
+
+A change in metal alone is made and judged as described for release 1.4, on
+the release 1.6 layout and its leaf table; the eco stage sizes the tree's
+buffers and gates on the routed wires, so a change that adds a spare flop to
+a leaf is judged on that leaf's routed arrival, as before.
+
 Configuration
 -------------
 

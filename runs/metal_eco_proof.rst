@@ -214,3 +214,37 @@ DEF byte for byte (md5 64628b4e), and ``make metal-eco-checks`` there passed
 its four steps: scan (16 chains, 1,294 shifts), reset-x (the patched copy,
 with its STATUS read), its selftest, and the views of the changed layout
 (14,805 flops in the stitch).
+
+Release 1.6
+-----------
+
+The same two patches were applied again to the release 1.6 layout (final
+DEF db1734cd), with the same flow settings of the change. ``make metal-eco``
+found the same two changed endpoints and one added register, copied nine
+cells and mapped them onto 25 spare gates (12 NOR2, 6 NAND2, 4 OAI21 and 3
+INV, the NOR2 and OAI21 up to 29.9 and 29.3 um from their targets), tied two
+orphan gates (13 pins), and used ``spare_29_dff_0`` again, 4.1 um from its
+target. The flop took the leaf ``clknet_leaf_87_clk``, 10.27 um away, whose
+clock arrives at 153.9 ps at FF, as at the register's four neighbours (24 of
+29 leaves within reach lay near that arrival); it was stitched into chain 6,
+and 71 nets were routed again, the reset net ``_2856_`` and a scan-enable
+net among them, each whole.
+
+The stage's own check after the route then read setup -1.3 ps at three ends
+that the change does not touch (``u_phase_diff.delta[6]`` to
+``u_sincos.quarter_sin[3]``, ``quarter_cos[10]`` and ``quarter_cos[7]``),
+where the start read +8.1 ps, and the stage stopped (``3 violations where
+the start had 0``). The nets of ``delta[6]`` kept their wires, but one of the
+nets routed again now runs beside its output ``u_phase_diff._007_``: that
+net's extracted wire capacitance rose from 4.14 to 5.36 fF, and the flop's
+clock-to-output from 125.7 to 133.0 ps (the same figures from a fresh read
+of both DEFs). On release 1.5 the same change had moved setup from +5.4 to
++4.1 ps.
+
+The change in metal alone is therefore not proved on release 1.6, and stands
+open. The stage routes every net that a change touches again from scratch;
+the fixes open are to route only the new branches of a touched net, or to
+check the nets routed again against their neighbours before the final check.
+Of its checks, scan on the changed netlist passed (16 chains, 1,294 shifts)
+and reset-x on the patched RTL passed; the views check needs the stage's
+database, which the stopped stage does not keep, and was not run.

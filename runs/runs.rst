@@ -278,3 +278,21 @@ estimates.
      - 0
      - 0
      - 12,246 cells, 3,036 macros
+   * - `clock tree of release 1.6 <clock_tree_1_6.rst>`_, three attempts and both SRAM hold methods
+     - working tree on the release 1.4 floorplan
+     - GDS, sign-off power, slack and clocks
+     - +10.0 to +12.9
+     - 0
+     - +5.9 to +8.1
+     - 0
+     - 0
+     - 12,246 cells, 3,036 macros
+   * - `release 1.6 <release_1_6.rst>`_
+     - see the record, new checkout
+     - GDS, whole sign-off with the release 1.4 floorplan, release bars, own checks, CI, metal-only change
+     - +12.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 12,246 cells, 3,036 macros

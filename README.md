@@ -6,68 +6,68 @@ dual-polarized E-band carrier: a 2x2 matrix of complex taps per bin, adapted by
 block LMS, with cross-polar cancellation that follows the phase difference of
 the two polarizations' carrier loops, and 1024-QAM decision-directed carrier
 recovery of each polarization. It is one flat ASAP7 macro, `fde`, clocked at
-1.5 GHz, with ten SRAMs. Release 1.5 designs the register clock tree from
-the floorplan (a trunk of its own to taps, the tree builder below them) and
-runs the back end again from placement on the floorplan of release 1.4, with
-the output buffers and the spare clusters placed by the flow. Release 1.5 is
-commit d771659 and is **signed off**: from a new checkout `make signoff`
-rebuilt it, checked the floorplan against release 1.4 by its md5, and the
-whole sign-off ended `SIGNOFF PASS` (30 passed, with the power goal, the
-frozen check and the record judged), as did `--release`
-([runs/release_1_5.rst](runs/release_1_5.rst)). Its clock tree misses the
-three aims of the release, which stand open below. A change in metal alone
-was made again on the new layout and judged on its own configuration
+1.5 GHz, with ten SRAMs. Release 1.6 restores the tree builder's own clock
+tree, with the settings of release 1.4, in the flow of release 1.5 (the
+release 1.4 floorplan, output buffers and spare clusters placed by the flow,
+the eco stage in sign-off's frame), mends the fixed spares' effect on the
+builder, meets the SRAM inputs' hold with the hold repair instead of lead
+leaves, and sizes the tree's cells on the routed wires. Its whole sign-off
+ended `SIGNOFF PASS` (29 passed, with the power goal and the frozen check
+judged; [runs/release_1_6.rst](runs/release_1_6.rst)). Its clock tree misses
+three of release 1.4's clock figures and the port-register spread by 0.3 ps
+after three attempts, which stand open below. The change in metal alone,
+made again on the new layout, stopped on its own check
 ([runs/metal_eco_proof.rst](runs/metal_eco_proof.rst)). Figures that rest on
 the typical-only SRAM views (timing of paths through the SRAMs, power and
 static drop) are estimates.
 
-![routed layout](runs/fde_routed.png) ![clock tree: trunk and taps in yellow](runs/fde_clock_tree.png)
+![routed layout](runs/fde_routed.png) ![clock tree: the nets above the leaves in yellow](runs/fde_clock_tree.png)
 
 Targets and results
 -------------------
 
-All figures come from the whole sign-off of the release 1.5 layout and the
-project's own checks of release 1.5, commit d771659 (the sign-off run that
-recorded `runs/signoff.csv`, final DEF md5 c2fe4468, which `make signoff`
-from a new checkout rebuilt byte for byte, [runs/release_1_5.rst](runs/release_1_5.rst));
+All figures come from the whole sign-off of the release 1.6 layout and the
+project's own checks of release 1.6 (the sign-off run that recorded
+`runs/signoff.csv`, final DEF md5 db1734cd, [runs/release_1_6.rst](runs/release_1_6.rst));
 earlier releases' are in their own records. The pictures are drawn from that
-layout's final DEF: the routed layout, and the clock tree with the trunk and
-taps highlighted over the dim rest of the tree.
+layout's final DEF: the routed layout, and the clock tree with the nets above
+the leaves highlighted over the dim rest of the tree.
 
 | target | limit | measured | checked by |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 667 ps | setup slack +9.7 ps (func, SS), hold +9.0 ps (FF) | sign-off slack |
-| hold kept for the top | 5.5 ps at FF at every end | +9.0 ps | sign-off slack |
-| scan shift | 5 ns | setup +2,293 ps, hold +9.0 ps | sign-off slack |
+| clock at SS, 0.63 V, 100 C | 667 ps | setup slack +12.9 ps (func, SS), hold +8.1 ps (FF) | sign-off slack |
+| hold kept for the top | 5.5 ps at FF at every end | +8.1 ps | sign-off slack |
+| scan shift | 5 ns | setup +2,284 ps, hold +8.1 ps | sign-off slack |
 | uncertainty, derates | 20 ps setup, 8 ps hold, 5% OCV, 10% on SRAMs | as stated in the SDC of each mode | sign-off sdc |
-| I/O budgets | 40% transform streams, 50% `sym_` | as stated, from the mean clock arrival (263.5 ps at SS, release 1.4: 250.5); port registers within 19.1 ps | sign-off sdc, clocks |
+| I/O budgets | 40% transform streams, 50% `sym_` | as stated, from the mean clock arrival (270.6 ps at SS; release 1.5: 263.5, 1.4: 250.5); port registers within 7.0 ps of it | sign-off sdc, clocks |
 | throughput | 128 cycles a block | 128 | bench, `cycles_per_block` |
 | carrier loop | at most 13 cycles | 10 (RTL and final netlist) | bench, `make check-latency` |
 | sample to error | at most 10 cycles | 9 (RTL and final netlist) | bench, `make check-latency` |
 | outline | near 1.5:1, long edges west and east | core 122.418 x 183.600 um (1.50), die 126.738 x 187.920 um, 23,817 um2 (goal at most 23,817), frozen since release 1.0 | floorplan check, sign-off goals and frozen |
 | utilization | 66% | 66.0% at the floorplan, 68.4% after routing with the spares, clock tree and repair | floorplan check, sign-off placement |
 | routing layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, straps on M9 | sign-off routing |
-| static drop | 3% per rail, 4 mW an SRAM, of which the block keeps 2.4% | 2.25% (VSS) at the modem's feed lines, estimate; the top may spend 0.6% | sign-off ir |
-| power on the workload | at most 130.9 mW (release 1.2: 10% below release 1.1's 145.4) | 130.35 mW (estimate), of which the clock tree 8.09 mW | sign-off power and goals |
-| leakage at SS | at most 2.23 mW (release 1.2: 25% below release 1.1's 2.97) | 2.12 mW, and 1.36 mW at FF (estimates) | `checks/leakage.py` on the final report |
-| SLVT share | at most 32% of cells | 7.1% | `checks/vt_share.py` |
+| static drop | 3% per rail, 4 mW an SRAM, of which the block keeps 2.4% | 2.25% at the modem's feed lines, estimate; the top may spend 0.6% | sign-off ir |
+| power on the workload | at most 130.9 mW (release 1.2: 10% below release 1.1's 145.4) | 130.47 mW (estimate), of which the clock tree 7.97 mW | sign-off power and goals |
+| leakage at SS | at most 2.23 mW (release 1.2: 25% below release 1.1's 2.97) | 2.19 mW, and 1.37 mW at FF (estimates) | `checks/leakage.py` on the final report |
+| SLVT share | at most 32% of cells | 7.9% | `checks/vt_share.py` |
 | lane register fanout | at most 24 | 21 | `checks/fanout.py` |
-| cells | about 82,000 placed | 82,514 placed with 882 spares, 76,194 synthesized | sign-off placement, size |
+| cells | about 82,000 placed | 82,139 placed with 882 spares, 76,194 synthesized | sign-off placement, size |
 | spare cells | each kind within 20 um of every cell, about 1% of the cells, LVT, outside the chains | 63 clusters, 882 spares (1.07%), worst 19.9 um, all LVT, placed before the tree as fixed cells | `make spare-check` |
 | frozen floorplan | outline, pins, pin order and M8 to M9 grid of release 1.4 | kept; the pdn stage's DEF equals release 1.4's by md5 | sign-off frozen, own check `release-1.4` |
-| clock tree (release 1.5 aims) | latest register about 190 ps at SS, skew at most 18.8 ps, port-register spread at most 11.2 ps, macro lead at least 63 ps at FF | 295.3 ps (release 1.4: 283.4), 32.1 ps (21.5), 31.1 ps (10.1), 62.1 ps (50.1); open | `make clock-check` |
-| change in metal alone | base layers kept, equal to the patched RTL, timing, DRC and LVS | the release 1.4 patch made again: one spare flop and 25 spare gates; 21 checks of its own configuration passed (frozen with the base layers, equiv, rtl, slack +7.9 ps and hold +9.0 ps, drc, lvs, routing among them), and its scan, reset and views checks | `make metal-eco-signoff`, `make metal-eco-checks` |
+| clock tree (release 1.4's figures as bars) | skew over the registers at most 21.5 ps, sign-off's skew between joined registers at most 18.8 ps, port-register spread at most 11.2 ps, at most 1,570 hold buffers before the eco stage | 24.9 ps, 22.9 ps, 11.5 ps, 1,871 (and 191 from the eco stage); open after three attempts. Insertion stays where the SRAM clocks put it (release 1.5 aims closed by the specification's derivation) | `make clock-check`, sign-off clocks |
+| change in metal alone | base layers kept, equal to the patched RTL, timing, DRC and LVS | the release 1.4 patch made again: one spare flop and 25 spare gates placed and routed, but the stage's own check stopped it with setup -1.3 ps at three ends that it does not touch; open | `make metal-eco`, `make metal-eco-signoff`, `make metal-eco-checks` |
 | scan | full scan, 16 chains | 16 chains of 925 or 926 flops, shifted through | `make check-scan` |
-| hand-off views | Liberty at SS and FF, LEF, netlist, SPEF, SDC, GDS, spare and clock-leaf tables | every port arc of the models within 1.30 ps of the block (0.66 ps at FF), 5 ps allowed | `make views-check` |
+| hand-off views | Liberty at SS and FF, LEF, netlist, SPEF, SDC, GDS, spare and clock-leaf tables | every port arc of the models within 1.56 ps of the block, 5 ps allowed | `make views-check` |
 | DRC, LVS, routing | clean | 0 markers beyond the stock rules, LVS and routing clean | sign-off drc, lvs, routing |
 
-Closed: every target above at sign-off, except the clock tree's aims.
+Closed: every target above at sign-off, except the clock tree's bars and the
+change in metal alone.
 Coverage by the design's own bench is 100.0% of lines and 99.8% of branches,
 and the mutants are caught 29 of 30 over all modules and 19 of 20 in control
 logic (18 of 20 at the release bars, which count the design's own bench
-alone). Release 1.5 kept the outline, ports, pins, pin order and M8 to M9
+alone). Release 1.6 kept the outline, ports, pins, pin order and M8 to M9
 grid of release 1.4, as sign-off's frozen check judged, and placed, built the
-clock tree and routed again ([runs/clock_tree_1_5.rst](runs/clock_tree_1_5.rst)).
+clock tree and routed again ([runs/clock_tree_1_6.rst](runs/clock_tree_1_6.rst)).
 The sticky refusal flag of `eco/proof/` was built again from one spare flop
 and spare gates with every base layer kept, and its own sign-off judged it
 ([runs/metal_eco_proof.rst](runs/metal_eco_proof.rst)); that change stands
@@ -75,30 +75,44 @@ only as a patch in `eco/proof/`.
 
 Open and weak points:
 
-- The designed clock tree misses all three aims of its release (row above,
-  and `clock` in [tb/pending](tb/pending)). Its trunk reaches the taps 67 to
-  140 ps after the pin, as derived, but the tree builder then takes 130 to
-  170 ps below a tap, and the skew is set inside the taps. Five routed
-  attempts missed the aims, whose best figures were a latest register at
-  279.9 ps, a skew of 31.1 ps, a port-register spread of 17.3 ps and a lead
-  of 62.1 ps, each in another attempt; the one released is the only one that
-  meets the power goal, which the builder's own tree of release 1.4 misses on
-  this placement by 0.7 mW ([runs/clock_tree_1_5.rst](runs/clock_tree_1_5.rst)).
-- The mean clock arrival at the port registers moved 13 ps later at SS, so
-  the modem top must balance its tree again and take the port timing from
-  the release 1.5 views ([doc/integration.rst](doc/integration.rst), Release
-  1.5).
-- The 482 registers that drive the SRAM inputs are clocked 30 to 50 ps late
-  at SS from leaves of their own, so that the SRAMs lead them by 62.1 ps at
-  FF; the least lead is 0.9 ps short of the 63 ps aim.
+- The clock tree misses release 1.4's figures after three attempts (row
+  above, and `clock` in [tb/pending](tb/pending)): skew over the registers
+  24.9 ps against 21.5, sign-off's skew between joined registers 22.9
+  ps against 18.8, the port registers' spread 11.5 ps against 11.2, and
+  1,871 hold buffers before the eco stage against 1,570. On this
+  placement the builder's tree has one level more on some paths than on
+  release 1.4's and reaches the registers about 19 ps later; the hold buffers
+  go in at the tree stage on the placement's estimate of the clock, which
+  misses the routed arrivals by 13 to 23 ps from leaf to leaf; and the
+  skew is set by single registers at the ends of leaves. Sizing the tree on
+  a global route's wires at the tree stage changed nothing on the routed
+  layout; sizing it on the extracted wires in the eco stage brought the port
+  registers from 19.9 to 11.5 ps ([runs/clock_tree_1_6.rst](runs/clock_tree_1_6.rst)).
+- The fixed spares turned the builder's judgement of room: it built 1,076
+  buffers with them and 689 without. The tree stage now hands the builder
+  the spares as placed cells and puts them back, fixed, before legalizing.
+  The builder's choice turns on single clusters (one cluster of 14 cells was
+  enough), so a later change of placement can turn it again; the buffer
+  count in the tree stage's log shows it.
+- The change in metal alone of `eco/proof/` stopped on the release 1.6
+  layout: the stage routes every net that the change touches again, whole
+  (the scan-enable and reset nets among them), and one of those nets now runs
+  beside the output of `u_phase_diff.delta[6]`, whose wire capacitance rose
+  from 4.14 to 5.36 fF, so three of its paths fell from +8.1 to -1.3 ps of
+  setup. Changes in metal alone are not proved on release 1.6
+  ([runs/metal_eco_proof.rst](runs/metal_eco_proof.rst)).
+- The mean clock arrival at the port registers moved 7.1 ps later at SS
+  than release 1.5 (270.6 ps), so the modem top must balance its tree again
+  and take the port timing from the release 1.6 views
+  ([doc/integration.rst](doc/integration.rst), Release 1.6).
 - The eco stage's hold margin is 8.0 ps, not under 7.0: the 5.5 ps kept for
   the top and 2.5 ps for the stage's extraction, which read ends up to 2.45
   ps above sign-off on release 1.4 ([runs/eco_port_budgets.rst](runs/eco_port_budgets.rst)).
   The register that the port budgets count from is nearly a random draw
   among the 500 within 0.1 ps of the mean, and a change in metal alone moved
   the ports' hold by 1.0 ps that way.
-- The power goal is met by 0.55 mW. Hold buffers rose to about 2,500
-  with the larger skew.
+- The power goal is met by 0.43 mW. Hold buffers stand at 2,062
+  (release 1.4: 1,570, 1.5: 2,618).
 - Setup at SS has about 10 ps of slack, since threshold recovery moves every
   cell with more than 10 ps to spare to a slower threshold, so a fix in metal
   alone must find its time on each path it lengthens.
@@ -112,7 +126,7 @@ Open and weak points:
   takes. Control mutant 92 (`tapu_rd_en` stuck at 1) is caught only by the
   extra bench that counts the macros' clock pulses, which the release bars
   leave out. The traces are in [runs/mutant_tests.rst](runs/mutant_tests.rst).
-- `.ci/run` takes about 45 to 51 minutes, against its aim of 30 minutes.
+- `.ci/run` takes about 43 to 51 minutes, against its aim of 30 minutes.
 - The static drop leaves the modem top 0.6% of the 3%. The worst points are
   the two error-buffer SRAMs. The feed cannot be thinned: at twice the line
   pitch the drop passes 3% ([runs/power_feed.rst](runs/power_feed.rst)).
@@ -136,17 +150,17 @@ Releases
 | 1.4 | f8bdafb | spare cells for changes in metal alone, and a metal-only change proved on one fix; no change of function | release 1.3 with 62 spare clusters in place of fill, placement, clock tree and grid kept, final DEF md5 de0463d5 | `make signoff`, `--release` and `.ci/run` from new checkouts ([runs/release_1_4.rst](runs/release_1_4.rst)) |
 | 1.5 | d771659 | a register clock tree designed from the floorplan; output buffers and spares placed by the flow; the eco stage's port budgets in sign-off's frame; no change of function | placed and routed again on the release 1.4 floorplan (md5 070e4afd), final DEF md5 c2fe4468 | `make signoff`, `--release` and `.ci/run` from new checkouts ([runs/release_1_5.rst](runs/release_1_5.rst)) |
 
-Release 1.5 changes neither the function nor the RTL, the bench or the test
+Release 1.6 changes neither the function nor the RTL, the bench or the test
 cases (`git diff f8bdafb -- rtl tb tests/cases` shows only the pending
 list). The flow runs synthesis and the floorplan stages of release 1.4
 unchanged, checks the floorplan against release 1.4 by its md5
-(`release/1_4.md5`), and then places, builds the designed clock tree and
-routes again; the output buffers and the spare clusters are now placed by
-the flow before the tree. The frozen check keeps the outline, pins and upper
-grid of release 1.4 ([release/README.rst](release/README.rst)). The modem top
-takes the new views as a clock change. Release 1.4 stays buildable at its
-own commit, and `make release-start` still rebuilds releases 1.0 and 1.1 from
-the current files.
+(`release/1_4.md5`), and then places, builds the tree builder's clock tree
+and routes again, with the output buffers and the spare clusters placed by
+the flow as in release 1.5. The frozen check keeps the outline, pins and
+upper grid of release 1.4 ([release/README.rst](release/README.rst)). The
+modem top takes the new views as a clock change. Releases 1.4 and 1.5 stay
+buildable at their own commits, and `make release-start` still rebuilds
+releases 1.0 and 1.1 from the current files.
 
 Documents
 ---------
@@ -176,9 +190,9 @@ each one runs. `build/` holds every result and can be a link to a larger disk.
 | `make ci` | the test command, which `.ci/run` calls: model self-test, the project's checks on bad inputs, sign-off of the design, bench, coverage and mutants, synthesis, the reset and equivalence checks, placement with its floorplan check and the early sign-off, routing with sign-off's layout checks, equivalence of the final netlist, the leakage, scan, latency, fanout, SLVT and slack checks, and the views; ends with `N passed, N failed` |
 | `make synth` | synthesis into `build/fde/synth/fde.v` |
 | `make place` | floorplan, pins, macros, taps, power grid, scan, placement with a buffer of its own on each output whose net drives a gate, and the placed timing report |
-| `make route` | the spares stage, the clock trunk and tree, routing, fill, the recover stage (slower thresholds where the slack allows), the eco stage, the final database, netlist and GDS, and the final timing report |
+| `make route` | the spares stage, the clock tree, routing, fill, the recover stage (slower thresholds where the slack allows), the eco stage with its sizing of the clock tree, the final database, netlist and GDS, and the final timing report |
 | `make spare-check`, `make spare-check-selftest`, `make spare-check-vt-selftest` | every cell's distance to the nearest spare of each kind and every spare's threshold on the final DEF, and the same check on a copy with one cluster taken out and on one with a spare moved to RVT |
-| `make clock-report`, `make clock-check`, `make clock-check-selftest`, `make clock-picture` | the clock tree of the final database: insertion at SS and FF, skew, port-register spread and macro lead against the aims, the same check on a copy with one leaf buffer made weak, and the picture of trunk and taps |
+| `make clock-report`, `make clock-check`, `make clock-check-selftest`, `make clock-picture` | the clock tree of the final database: insertion at SS and FF, skew over all registers and apart from the SRAM drivers, port-register spread, SRAM lead, and the hold buffers by stage and by where they stand (`flow/hold_buffers.py`), judged against release 1.4's figures; the same check on a copy with one leaf buffer made weak, on its table cut short and on a hold table over the bar; and the picture of the tree |
 | `make metal-eco`, `make metal-eco-signoff`, `make metal-eco-checks` | the change of `eco/proof/` made in metal alone on the final database (`build/fde/metal_eco`), its sign-off on `signoff/metal_eco.toml`, and its scan, reset and views checks with the reset check's selftest; outside CI and `make signoff`, 30 minutes in all from a new checkout |
 | `make release-start` | the release 1.1 layout, rebuilt in `build/fde/start_1_1` from the tracked files with `release/1_1.patch` taken back and checked by its md5, and release 1.0 within it ([release/README.rst](release/README.rst)); `make release-patch` writes the patch again after a change, in a clone with history |
 | `make power-breakdown`, `make power-leakage`, `make power-loads` | the power of a sign-off run by unit and kind, the leakage at SS and FF by kind and threshold, and the share of the workload's cycles in which each register group takes a new value, in `build/fde/power` |
@@ -194,5 +208,5 @@ each one runs. `build/` holds every result and can be a link to a larger disk.
 
 A miss of a limit stands in [tb/pending](tb/pending), one row with its
 figure, and the own checks report it as open. The list holds one row, the
-clock tree's aims (`clock`); every other own check passes, and sign-off has
+clock tree's bars (`clock`); every other own check passes, and sign-off has
 nothing pending.
