@@ -425,9 +425,11 @@ closer to that mean.
        with the gate above each
 
 A change in metal alone is made and judged as described for release 1.4, on
-the release 1.6 layout and its leaf table; the eco stage sizes the tree's
-buffers and gates on the routed wires, so a change that adds a spare flop to
-a leaf is judged on that leaf's routed arrival, as before.
+the release 1.6 layout and its leaf table. On this layout the proof change
+of ``eco/proof/`` passed its own sign-off but was stopped by the stage's own
+check, which read three untouched paths 1.3 ps short after the change's nets
+were routed again (Metal-only change record), so a change in metal alone is
+not yet proved on release 1.6.
 
 Configuration
 -------------

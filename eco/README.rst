@@ -66,7 +66,7 @@ synthesizes the copy. ``eco_patch.py`` then runs in its metal-only mode
 #. Gates of the layout that the change leaves without loads get their inputs
    tied to the nearest tie-low cell.
 
-``flow/metal_eco.tcl`` applies these edits on the release 1.4 final
+``flow/metal_eco.tcl`` applies these edits on the released final
 database. It joins each paired spare flop to a leaf of the clock tree under
 the clock gate that the register has in the new synthesis, or the ungated
 tree: a leaf within ``SPARE_DISTANCE`` (20 um) of the spare whose clock
@@ -80,13 +80,15 @@ a router marker, and on any cell added, removed, moved or resized.
 
 ``make metal-eco-signoff`` signs the change off with ``signoff/metal_eco.toml``
 against the patched RTL and its synthesis, with the base layers, ports, pins,
-pin order, outline and M8 to M9 of the release 1.4 layout frozen. ``make
+pin order, outline and M8 to M9 of the released layout frozen. ``make
 metal-eco-checks`` shifts the chains of the changed netlist with the new
 chain table, runs the reset check of the patched copy and makes its selftest
 (the new register's reset taken out must fail it), and writes and checks the
 views of the changed layout. The bench and the mutants describe the released
 function and are not run on the change. Its record is the Metal-only change
-record in ``runs/``.
+record in ``runs/``; on release 1.6 the stage's own check stopped the proof
+change after routing (setup -1.3 ps on three untouched paths, where sign-off
+read +12.8 ps), so ``make metal-eco`` fails there and stands open.
 
 Start layout
 ------------

@@ -241,10 +241,23 @@ clock-to-output from 125.7 to 133.0 ps (the same figures from a fresh read
 of both DEFs). On release 1.5 the same change had moved setup from +5.4 to
 +4.1 ps.
 
-The change in metal alone is therefore not proved on release 1.6, and stands
-open. The stage routes every net that a change touches again from scratch;
-the fixes open are to route only the new branches of a touched net, or to
-check the nets routed again against their neighbours before the final check.
-Of its checks, scan on the changed netlist passed (16 chains, 1,294 shifts)
-and reset-x on the patched RTL passed; the views check needs the stage's
-database, which the stopped stage does not keep, and was not run.
+The stage had written the changed DEF (md5 546d8c80) and netlist before its
+final check. Its sign-off on its own configuration (``signoff run
+signoff/metal_eco.toml`` with the list of ``make metal-eco-signoff``, on that
+DEF and a GDS merged from it as the stage's rule merges it) printed, in 25
+min::
+
+    SIGNOFF PARTIAL metal_eco (not signed off): 21 passed; not run: design, bench, coverage, mutants, gatesim, antenna, power, ir, rebuilt, levels, goals, faults, record
+
+with setup +12.8 ps and hold +8.2 ps. Sign-off's extraction thus sees the
+three paths with more than 12.8 ps where the stage's own extraction, with
+the kit's rules for both corners, reads -1.3 ps (it read the start 4.8 ps
+below sign-off too, +8.1 against +12.9). The stage's check is left as it
+stands, so ``make metal-eco`` fails on release 1.6 and the change in metal
+alone stays open: the stage routes every net that a change touches again
+from scratch, and its check is the one that stops it. The fixes open are to
+route only the new branches of a touched net, or to judge the stage's final
+check on sign-off's extraction. Of the project's checks of the change, scan
+on the changed netlist passed (16 chains, 1,294 shifts) and reset-x on the
+patched RTL passed; the views check needs the stage's database, which the
+stopped stage does not keep, and was not run.

@@ -1,7 +1,7 @@
 Release 1.6
 ===========
 
-Release 1.6 of ``fde`` restores the tree builder's own clock tree, with the
+Release 1.6 of ``fde`` is commit b6da371. It restores the tree builder's own clock tree, with the
 settings of release 1.4, in the flow of release 1.5, and runs the back end
 again from placement on the floorplan of release 1.4. It changes neither the
 function, the RTL, the bench nor the test cases (``git diff f8bdafb -- rtl tb
@@ -25,6 +25,13 @@ pins, pin order, M8, V8 and M9), and the power goal with 130.47 mW against
 built from synthesis in the working tree gave the same two files as the trial
 build of attempt 3. The own checks of the working tree (``make own-checks``)
 ended ``20 passed, 0 failed, 1 open and listed (clock)``.
+
+The views were written again from that layout (``make views views-check``):
+every port arc of the timing models lies within 1.56 ps of the block, and
+the views check's selftest passed. The change in metal alone of
+``eco/proof/`` was made again on the layout; the stage's own check stopped
+it, while its sign-off on its own configuration passed 21 checks on the DEF
+written before the stop (Metal-only change record).
 
 Releases 1.4, 1.5 and 1.6
 -------------------------
@@ -205,3 +212,29 @@ joined registers 4.1 ps above release 1.4's, and the hold buffers before the
 eco stage 301 above its count; the port registers lie 1.4 ps wider than at
 release 1.4 by the project's report and within 7.0 ps of their mean by
 sign-off's.
+
+New checkouts
+-------------
+
+Each run below started from a depth-1 clone of b6da371 with the locked
+folder beside it, so that ``lock`` was judged.
+
+- ``make signoff THREADS=8`` rebuilt everything to GDS in 55 min 6 s, beside
+  the first ``.ci/run`` below, and ended ``SIGNOFF PASS fde: 30 passed; not
+  applicable: antenna, rebuilt, levels, faults``, with ``lock``, ``frozen``,
+  ``goals`` (130.47 mW) and ``record`` passed. Its final DEF and netlist were
+  equal byte for byte to the recorded layout's (md5s db1734cd and 2e74b595),
+  and ``release-1.4`` matched the pdn stage's DEF to ``release/1_4.md5``
+  (070e4afd). The own checks ended ``20 passed, 0 failed, 1 open and listed
+  (clock)``, every selftest among the passed.
+- ``.ci/run`` beside that ``make signoff``: ``22 passed, 0 failed, 1 open and
+  listed (clock)``, in 47 min 45 s.
+- ``.ci/run`` alone, from another new checkout: ``22 passed, 0 failed, 1
+  open and listed (clock)``, in 34 min 51 s (release 1.5: 43 min 15 s beside
+  ``make signoff``).
+- ``signoff run signoff/fde.toml --release`` in the first checkout, on its
+  build: ``SIGNOFF PASS fde: 30 passed; not applicable: antenna, rebuilt,
+  levels, faults``, in 17 min 17 s.
+- ``make release-start`` in the working checkout, with ``release/1_1.patch``
+  written again: releases 1.0 and 1.1 rebuilt and matched their md5s (6 min
+  48 s).

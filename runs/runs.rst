@@ -288,7 +288,7 @@ estimates.
      - 0
      - 12,246 cells, 3,036 macros
    * - `release 1.6 <release_1_6.rst>`_
-     - see the record, new checkout
+     - b6da371, new checkout
      - GDS, whole sign-off with the release 1.4 floorplan, release bars, own checks, CI, metal-only change
      - +12.9
      - 0

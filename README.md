@@ -11,12 +11,16 @@ tree, with the settings of release 1.4, in the flow of release 1.5 (the
 release 1.4 floorplan, output buffers and spare clusters placed by the flow,
 the eco stage in sign-off's frame), mends the fixed spares' effect on the
 builder, meets the SRAM inputs' hold with the hold repair instead of lead
-leaves, and sizes the tree's cells on the routed wires. Its whole sign-off
-ended `SIGNOFF PASS` (29 passed, with the power goal and the frozen check
-judged; [runs/release_1_6.rst](runs/release_1_6.rst)). Its clock tree misses
+leaves, and sizes the tree's cells on the routed wires. Release 1.6 is commit
+b6da371 and is **signed off**: from a new checkout `make signoff` rebuilt it,
+checked the floorplan against release 1.4 by its md5, and the whole sign-off
+ended `SIGNOFF PASS` (30 passed, with the power goal, the frozen check and
+the record judged), as did `--release`
+([runs/release_1_6.rst](runs/release_1_6.rst)). Its clock tree misses
 three of release 1.4's clock figures and the port-register spread by 0.3 ps
 after three attempts, which stand open below. The change in metal alone,
-made again on the new layout, stopped on its own check
+made again on the new layout, stopped on the stage's own check, though its
+sign-off on its own configuration passed
 ([runs/metal_eco_proof.rst](runs/metal_eco_proof.rst)). Figures that rest on
 the typical-only SRAM views (timing of paths through the SRAMs, power and
 static drop) are estimates.
@@ -27,8 +31,9 @@ Targets and results
 -------------------
 
 All figures come from the whole sign-off of the release 1.6 layout and the
-project's own checks of release 1.6 (the sign-off run that recorded
-`runs/signoff.csv`, final DEF md5 db1734cd, [runs/release_1_6.rst](runs/release_1_6.rst));
+project's own checks of release 1.6, commit b6da371 (the sign-off run that
+recorded `runs/signoff.csv`, final DEF md5 db1734cd, which `make signoff`
+from a new checkout rebuilt byte for byte, [runs/release_1_6.rst](runs/release_1_6.rst));
 earlier releases' are in their own records. The pictures are drawn from that
 layout's final DEF: the routed layout, and the clock tree with the nets above
 the leaves highlighted over the dim rest of the tree.
@@ -55,7 +60,7 @@ the leaves highlighted over the dim rest of the tree.
 | spare cells | each kind within 20 um of every cell, about 1% of the cells, LVT, outside the chains | 63 clusters, 882 spares (1.07%), worst 19.9 um, all LVT, placed before the tree as fixed cells | `make spare-check` |
 | frozen floorplan | outline, pins, pin order and M8 to M9 grid of release 1.4 | kept; the pdn stage's DEF equals release 1.4's by md5 | sign-off frozen, own check `release-1.4` |
 | clock tree (release 1.4's figures as bars) | skew over the registers at most 21.5 ps, sign-off's skew between joined registers at most 18.8 ps, port-register spread at most 11.2 ps, at most 1,570 hold buffers before the eco stage | 24.9 ps, 22.9 ps, 11.5 ps, 1,871 (and 191 from the eco stage); open after three attempts. Insertion stays where the SRAM clocks put it (release 1.5 aims closed by the specification's derivation) | `make clock-check`, sign-off clocks |
-| change in metal alone | base layers kept, equal to the patched RTL, timing, DRC and LVS | the release 1.4 patch made again: one spare flop and 25 spare gates placed and routed, but the stage's own check stopped it with setup -1.3 ps at three ends that it does not touch; open | `make metal-eco`, `make metal-eco-signoff`, `make metal-eco-checks` |
+| change in metal alone | base layers kept, equal to the patched RTL, timing, DRC and LVS | the release 1.4 patch made again: one spare flop and 25 spare gates placed and routed; the stage's own check stopped it with setup -1.3 ps at three ends that it does not touch, while its sign-off on its own configuration passed 21 checks on the DEF written before the stop (setup +12.8 ps, hold +8.2 ps); scan and reset checks passed, views not run; open | `make metal-eco`, `make metal-eco-signoff`, `make metal-eco-checks` |
 | scan | full scan, 16 chains | 16 chains of 925 or 926 flops, shifted through | `make check-scan` |
 | hand-off views | Liberty at SS and FF, LEF, netlist, SPEF, SDC, GDS, spare and clock-leaf tables | every port arc of the models within 1.56 ps of the block, 5 ps allowed | `make views-check` |
 | DRC, LVS, routing | clean | 0 markers beyond the stock rules, LVS and routing clean | sign-off drc, lvs, routing |
@@ -94,13 +99,19 @@ Open and weak points:
   The builder's choice turns on single clusters (one cluster of 14 cells was
   enough), so a later change of placement can turn it again; the buffer
   count in the tree stage's log shows it.
-- The change in metal alone of `eco/proof/` stopped on the release 1.6
-  layout: the stage routes every net that the change touches again, whole
-  (the scan-enable and reset nets among them), and one of those nets now runs
-  beside the output of `u_phase_diff.delta[6]`, whose wire capacitance rose
-  from 4.14 to 5.36 fF, so three of its paths fell from +8.1 to -1.3 ps of
-  setup. Changes in metal alone are not proved on release 1.6
-  ([runs/metal_eco_proof.rst](runs/metal_eco_proof.rst)).
+- The eco stage's sizing of the tree (290 cells) makes its repair resize
+  1,164 cells and route 4,241 nets again, where it added 169 cells and routed
+  350 nets without it; the stage's own check after the route read setup +8.0
+  ps and hold +8.8 ps, under the 10 ps that it aims at for hold.
+- `make metal-eco` stops on the release 1.6 layout: the stage routes every
+  net that the change touches again, whole (the scan-enable and reset nets
+  among them), and by its own extraction one of those nets now runs beside
+  the output of `u_phase_diff.delta[6]`, whose wire capacitance rose from
+  4.14 to 5.36 fF, so three of its paths fell from +8.1 to -1.3 ps of setup.
+  Sign-off's extraction reads those paths above +12.8 ps, and the change's
+  own sign-off passed 21 checks on the DEF written before the stop; the
+  stage's check is kept, so the change in metal alone stays open on this
+  release ([runs/metal_eco_proof.rst](runs/metal_eco_proof.rst)).
 - The mean clock arrival at the port registers moved 7.1 ps later at SS
   than release 1.5 (270.6 ps), so the modem top must balance its tree again
   and take the port timing from the release 1.6 views
@@ -126,7 +137,7 @@ Open and weak points:
   takes. Control mutant 92 (`tapu_rd_en` stuck at 1) is caught only by the
   extra bench that counts the macros' clock pulses, which the release bars
   leave out. The traces are in [runs/mutant_tests.rst](runs/mutant_tests.rst).
-- `.ci/run` takes about 43 to 51 minutes, against its aim of 30 minutes.
+- `.ci/run` takes about 35 minutes alone and 48 beside `make signoff`, against its aim of 30 minutes.
 - The static drop leaves the modem top 0.6% of the 3%. The worst points are
   the two error-buffer SRAMs. The feed cannot be thinned: at twice the line
   pitch the drop passes 3% ([runs/power_feed.rst](runs/power_feed.rst)).
@@ -149,6 +160,7 @@ Releases
 | 1.3 | f59b755 | a buffer of its own on each output whose net also drove a gate, so that the timing models agree with the block; a bench test of the refused-command counter; no change of function | release 1.2 with five buffers in place of fill, placement and clock tree kept, final DEF md5 fb3bdfb4 | `make signoff`, `--release` and `.ci/run` from new checkouts ([runs/release_1_3.rst](runs/release_1_3.rst)) |
 | 1.4 | f8bdafb | spare cells for changes in metal alone, and a metal-only change proved on one fix; no change of function | release 1.3 with 62 spare clusters in place of fill, placement, clock tree and grid kept, final DEF md5 de0463d5 | `make signoff`, `--release` and `.ci/run` from new checkouts ([runs/release_1_4.rst](runs/release_1_4.rst)) |
 | 1.5 | d771659 | a register clock tree designed from the floorplan; output buffers and spares placed by the flow; the eco stage's port budgets in sign-off's frame; no change of function | placed and routed again on the release 1.4 floorplan (md5 070e4afd), final DEF md5 c2fe4468 | `make signoff`, `--release` and `.ci/run` from new checkouts ([runs/release_1_5.rst](runs/release_1_5.rst)) |
+| 1.6 | b6da371 | the tree builder's own clock tree restored in the release 1.5 flow, the fixed spares' effect on it mended, the SRAM inputs' hold met by the hold repair, the tree's cells sized on the routed wires; no change of function | placed and routed again on the release 1.4 floorplan (md5 070e4afd), final DEF md5 db1734cd | `make signoff`, `--release` and `.ci/run` from new checkouts ([runs/release_1_6.rst](runs/release_1_6.rst)) |
 
 Release 1.6 changes neither the function nor the RTL, the bench or the test
 cases (`git diff f8bdafb -- rtl tb tests/cases` shows only the pending
