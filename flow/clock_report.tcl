@@ -14,8 +14,6 @@ if {$wires eq "extracted"} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 }
 
-set clock_name [get_name [lindex [all_clocks] 0]]
-
 # clock tree cells, by kind; a gate counts as a macro gate where it drives a macro pin
 set counts [dict create clock_buffers 0 clock_inverters 0 register_clock_gates 0 macro_clock_gates 0]
 foreach inst [clock_tree_cells] {

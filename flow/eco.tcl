@@ -57,7 +57,8 @@ set mend_all [expr {$edits || [llength $sized] > 0}]
 
 # repair
 # Cells are sized and buffered only. Logic is not rebuilt and the clock tree
-# stays, so that the frozen logic and clock tree checks still hold.
+# keeps its structure (the balance above only sizes its cells), so that the
+# frozen logic checks still hold.
 remove_fillers
 global_route -start_incremental
 if {$edits} {
