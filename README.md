@@ -219,6 +219,7 @@ each one runs. `build/` holds every result and can be a link to a larger disk.
 | `python3 model/closed_loop.py --study` | closed-loop study of the model (outside CI, about 4 minutes) |
 
 A miss of a limit stands in [tb/pending](tb/pending), one row with its
-figure, and the own checks report it as open. The list holds one row, the
-clock tree's bars (`clock`); every other own check passes, and sign-off has
-nothing pending.
+figure, and the own checks report it as open. The list holds two rows: the
+clock tree's bars (`clock`), and the change in metal alone, which `make
+metal-eco` stops on (`metal-eco`); every other own check passes, and
+sign-off has nothing pending.
