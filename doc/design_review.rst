@@ -167,8 +167,8 @@ own tree in the flow of release 1.5.
        first ten samples, because the NCO moves only at the end of the loop.
      - high
      - Every accepted sample advances the phase by the frequency word in the
-       next cycle, and ``td_ready`` is high at most one cycle in three, so
-       each sample's phase includes the advance of the one before.
+       next cycle, and at most one sample is accepted in any three cycles,
+       so each sample's phase includes the advance of the one before.
      - bench run ``test=bursts``: samples at the one-in-three limit with a
        frequency offset, against the loop recurrence
    * - S4
@@ -197,10 +197,9 @@ own tree in the flow of release 1.5.
        there, which then held a newer block, and its update wrote that
        product into every tap.
      - high
-     - Rule 2 of the Tap update rules: a waiting block is stale, dropped and
-       counted in the first slot in which its age, counted from its
-       admission, reaches 4, whether or not its word 0 is held, and its later
-       words write nothing. The sequencer drops it with ``stale = slot_valid
+     - Rule 2 of the Tap update rules: a waiting block of input block n is
+       stale, dropped and counted in slot 0 of block n + 4, whether or not
+       its word 0 is held, and its later words write nothing. The sequencer drops it with ``stale = slot_valid
        & wait_valid & wait_old & ~admit & ~freeze_now``.
      - bench run ``test=vectors`` with the model-vector cases
        ``stale_wait_1`` to ``stale_wait_3``, which fail on the RTL of

@@ -23,7 +23,7 @@ must:
   anything;
 - return the error block of input block ``n`` with ``ebin_block = n``, words
   0 to 127 in order, with word 0 in the window below;
-- accept that ``td_ready`` is high at most one cycle in three.
+- accept that at most one sample is accepted in any three cycles.
 
 Word 0 of the error block of input block ``n`` must be accepted after slot 127
 of block ``n`` and before slot 0 of block ``n + 4``. A later word 0 is dropped
@@ -40,12 +40,12 @@ on this block.
 Release 1.1
 -----------
 
-Release 1.1 changes the update sequencer only: a waiting error block is now
-dropped at age 4 counted from its admission, whether or not its word 0 is
-held (interface document, Error blocks). The top's RTL simulation sees the
-change through the RTL of this release. The layout is that of release 1.0,
-changed by ECO, so the top keeps its placement of the block, its pin
-connections, its power feed and its clock balance.
+Release 1.1 changes the update sequencer only: a waiting error block of
+input block ``n`` is now dropped in slot 0 of block ``n + 4``, whether or not
+its word 0 is held (interface document, Error blocks). The top's RTL
+simulation sees the change through the RTL of this release. The layout is
+that of release 1.0, changed by ECO, so the top keeps its placement of the
+block, its pin connections, its power feed and its clock balance.
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +382,7 @@ arrival at the port registers, from which every port budget counts:
      - 157.0 ps
      - 164.0 ps
      - 167.3 ps
-   * - port registers from their mean, SS (sign-off)
+   * - port registers from their mean (sign-off, worst corner)
      -
      - within 19.1 ps
      - within 7.0 ps
@@ -563,9 +563,9 @@ each SRAM, so they are estimates.
 Clock
 -----
 
-``clk`` enters at the north edge (x 63.372 um, M5) and drives three BUFx16f
-beside the pin: the roots of the two halves of the register tree and the root
-of the SRAMs' clock gates (Specification, Clock tree). The top balances its
+``clk`` enters at the north edge (x 63.372 um, M5) and drives one BUFx16f,
+the root of the register tree. The SRAMs' clock gates hang on a BUFx12f a
+half on the net after it (Specification, Clock tree). The top balances its
 tree against the insertion delay that the timing models give, which the
 table repeats.
 
@@ -577,15 +577,15 @@ table repeats.
      - FF
    * - insertion delay, early (SRAM clock pins) and late (latest register),
        for a clock edge without slew
-     - 124.1 and 280.5 ps (release 1.4: 124.0 and 256.8)
-     - 75.7 and 173.3 ps (release 1.4: 74.6 and 160.6)
+     - 126.3 and 279.1 ps (release 1.4: 124.0 and 256.8)
+     - 76.5 and 173.7 ps (release 1.4: 74.6 and 160.6)
    * - mean arrival at the port registers, as sign-off reads it (derated,
        with a BUFx2 driving the pin)
-     - 263.5 ps (release 1.4: 250.5)
-     - 164.0 ps (release 1.4: 157.0)
+     - 270.6 ps (release 1.4: 250.5)
+     - 167.3 ps (release 1.4: 157.0)
    * - port registers from the mean, as sign-off reads them
-     - within 19.1 ps
-     - sign-off reads it at SS
+     - within 5.7 ps
+     - within 7.0 ps
 
 At the pin the clock must meet:
 
@@ -653,8 +653,8 @@ it by case analysis, and may change only with the clock stopped or in shift
 at 200 MHz or slower, where it is timed to 40% of the period. Each chain
 inverts once per flop. ``fde_chains.tsv`` beside the hand-off netlist gives
 each chain's ports, length, first and last flop and inversion count (see
-Views). The 62 spare flops are outside the chains: their scan inputs, scan
-enables and clocks are tied low. The top's test coverage counts them as
+Views). The 63 spare flops, one in each spare cluster, are outside the
+chains: their scan inputs, scan enables and clocks are tied low. The top's test coverage counts them as
 untestable until a change in metal alone stitches one into a chain.
 
 Views

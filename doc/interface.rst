@@ -223,7 +223,7 @@ The allowed waits are:
    * - ``sym_ready`` (demapper)
      - never on this block
 
-``td_ready`` is high at most one cycle in three. At 32 samples a block, on
+At most one sample is accepted in any three cycles. At 32 samples a block, on
 average one in four cycles, this leaves room for bursts, and it keeps every
 sample's phase exact under a frequency offset (see the carrier recovery in the
 specification).
@@ -296,7 +296,7 @@ of a slot with ``bin_cfg`` high. Its response is the 64-bit value
      - opcode: 0 no operation, 1 register write, 2 register read, 3 tap
        write, 4 tap read; others are refused
    * - 59:58
-     - zero
+     - zero (not checked)
    * - 57
      - tap half, for a tap read: 0 the direct tap (``Hxx`` or ``Hyy``),
        1 the cross-polar tap (``Hxy`` or ``Hyx``)
@@ -305,7 +305,7 @@ of a slot with ``bin_cfg`` high. Its response is the 64-bit value
    * - 55:48
      - register address, or the tap's bin in bits 54:48
    * - 47:32
-     - zero
+     - zero (not checked)
    * - 31:0
      - data: register value, or a tap ``{q, i}``
 
@@ -322,7 +322,8 @@ of a slot with ``bin_cfg`` high. Its response is the 64-bit value
    * - 55:32
      - bits 55:32 of the command
    * - 31:0
-     - read data; for a write or a refused command, the command's data
+     - read data; for a no operation, a write or a refused command, the
+       command's data
 
 A tap write writes the 64-bit tap word ``{TAP_STAGE, data}`` (cross-polar
 tap in the upper half, direct tap in the lower half) to the bin's word in
@@ -368,9 +369,14 @@ Registers
      - ``STATUS``
      - ro
      - 0
-     - bit 0 ``frozen``, bit 1 ``update_busy`` (an update runs or its
-       pipeline is not empty), bit 2 ``framing`` (sticky), bits 7:4
-       validity of the four history blocks
+     - bit 0 ``frozen`` (``CONTROL.freeze``); bit 1 ``update_busy``, 1
+       while an update runs and in any slot accepted less than 16 cycles
+       after the slot of the last step, 0 otherwise (a block that only
+       waits does not set it); bit 2 ``framing`` (sticky, cleared only by
+       reset); bit ``4 + j``: history storage ``j``, which holds the blocks
+       whose tag is ``j`` modulo 4, is valid. The bit falls when slot 0 of a
+       newer block is written into it and at a freeze, and rises with the
+       block's slot 127.
    * - 0x04
      - ``DROPPED_BLOCKS``
      - rc
@@ -393,7 +399,7 @@ Registers
      - ``REFUSED``
      - rc
      - 0
-     - refused commands, 16 bits, saturating
+     - commands answered with status 1 or 2, 16 bits, saturating
    * - 0x08
      - ``PHASE_X``
      - ro
@@ -415,12 +421,14 @@ Registers
      - 0
      - frequency word of polarization Y, 24 bits, sign-extended
 
-A register write to an ``rc`` counter clears it. A write to a read-only
-register is refused with status 2. A register read returns the value as it
-stood before the command's own slot. The command's effect starts with the
-next slot. A write of ``CONTROL.freeze`` from 0 to 1 acts in its own slot
-(see adaptation in the specification); a write from 1 to 0 resumes
-adaptation from the next block.
+Bits that a register does not name read as zero, and a write ignores them. A
+register write to an ``rc`` counter clears it, whatever its data, and a read
+does not clear it. A write to a read-only register is refused with status 2. A
+read in a slot accepted in cycle ``t`` returns the state after every event of
+the cycles before ``t``, so ``PHASE_X`` and ``FREQ_X`` give ``theta(t)`` and
+``f(t)``. The command's effect starts with the next slot. A write of
+``CONTROL.freeze`` from 0 to 1 acts in its own slot (see adaptation in the
+specification); a write from 1 to 0 resumes adaptation from the next block.
 
 Requests that meet
 ------------------
@@ -458,6 +466,10 @@ Requests that meet
        the specification.
    * - command slot and bin slot
      - a command replaces the bin of its slot. The order of slots is kept.
+   * - register write that clears a counter, and an event that the counter
+       counts
+     - the counter reads 0 after the write; an event in the cycle of the
+       write's slot is not counted
    * - freeze and a running update
      - the update ends in the slot of the freeze command. Steps issued
        before it complete, the rest are counted in ``BINS_NOT_REACHED``.

@@ -81,8 +81,7 @@ block.
 Open points
 -----------
 
-The documents leave the following points open. The model reads them as
-stated here.
+The documents leave one point open, and the model reads it as stated here.
 
 .. list-table::
    :header-rows: 1
@@ -90,30 +89,13 @@ stated here.
 
    * - point
      - reading
-   * - register read timing
-     - A read in a slot accepted in cycle ``t`` returns the state after
-       every event of cycles before ``t``. ``PHASE_X`` and ``FREQ_X`` are
-       then ``theta(t)`` and ``f(t)``.
-   * - history validity
-     - The validity bit of a history memory falls when slot 0 of a newer
-       block is written into it and rises with slot 127. Admission is not
-       affected, since it needs an age of 1 to 3.
-   * - loop gains
-     - ``kp`` and ``ki`` are those in effect in the cycle in which the
-       sample is accepted. The specification names cycle ``t + 5`` and
-       expects the gains to be set with the sample stream idle.
-   * - unused register bits
-     - Unused bits of ``CONTROL`` and ``CR_GAIN`` read as zero.
-   * - refusals
-     - Status 1 and status 2 both count in ``REFUSED``. Reserved command
-       bits are not checked.
    * - same-cycle order
      - A command acts before the error word of its cycle (a freeze drops a
        word 0 of the same cycle), and the error word acts before the slot's
        start and step.
 
-The testbench vectors avoid the cycles in which another reading of these
-points would give a different result.
+The testbench vectors avoid the cycles in which another reading of this
+point would give a different result.
 
 Checks
 ------
