@@ -312,7 +312,7 @@ $(ECO_START_DB): FORCE
 	    from=$(ECO_BASE_BUILD)/$${pair%%:*}; to=$(ECO_START_DIR)/$${pair##*:}; \
 	    cmp -s $$from $$to || cp $$from $$to; \
 	done
-$(ECO_START_DIR)/$(TOP).def $(ECO_START_NETLIST) $(ECO_OLD_NETLIST): $(ECO_START_DB)
+$(ECO_START_DIR)/$(TOP).def $(ECO_START_NETLIST) $(ECO_OLD_NETLIST): $(ECO_START_DB) ;
 
 # frozen items of the sign-off, with the cells of the start that the change removed
 # Only a change by ECO writes the table. Otherwise it is kept by hand.

@@ -16,9 +16,6 @@ set sram_cells [get_lib_cells {*/fakeram7_128x64 */fakeregfile_128x64 */fakeregf
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
-# scan_en is held high in shift, so the chains shift and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 3 [get_ports {bin_ready eq_* td_ready err_* ebin_ready scan_out*}]
@@ -44,6 +41,8 @@ set_output_delay {*}$outside -max [expr {0.5 * $period}] $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
 
 # reset and scan, north edge
+# scan_en has no case analysis here, so its tree to every scan flop and clock
+# gate is timed against the 40% budget that the top meets when it switches it.
 set north_inputs [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -max [expr {0.4 * $period}] $north_inputs
 set_input_delay {*}$outside -min 0 $north_inputs

@@ -431,6 +431,37 @@ check, which read three untouched paths 1.3 ps short after the change's nets
 were routed again (Metal-only change record), so a change in metal alone is
 not yet proved on release 1.6.
 
+Release 1.7
+-----------
+
+Release 1.7 changes no function, port, pin or clock. The block times
+``scan_en`` in shift (Scan), and the eco stage added a string of three hold
+buffers from ``scan_en`` to the scan enables of ``u_cr_x.rows_q[32]`` and
+``rows_q[33]``, which hung on the pin's own net and missed hold by up to
+50 ps at SS. The clock tree and the port budgets are those of release 1.6,
+and its figures moved by 0.2 ps at most.
+The proof change in metal alone of ``eco/proof/`` passed every step on this
+layout (Metal-only change record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - against release 1.6
+   * - ``fde.lef``, ``fde_chains.tsv``, ``fde_spares.tsv``,
+       ``fde_clock_leaves.tsv``
+     - unchanged, byte for byte
+   * - ``fde.gds``, ``fde.v``, SPEF
+     - three buffers added, with fill under them
+   * - ``fde_ss.lib``, ``fde_ff.lib``
+     - the hold arc of ``scan_en`` 66 ps lower at SS (206.1 ps for a sharp
+       edge); every other arc within 2.8 ps
+   * - ``fde.sdc``
+     - the same budgets, from another reference register at the mean
+       arrival
+   * - ``fde_shift.sdc``
+     - no case analysis on ``scan_en``
+
 Configuration
 -------------
 
@@ -584,7 +615,7 @@ table repeats.
      - 270.6 ps (release 1.4: 250.5)
      - 167.3 ps (release 1.4: 157.0)
    * - port registers from the mean, as sign-off reads them
-     - within 5.7 ps
+     - within 5.6 ps
      - within 7.0 ps
 
 At the pin the clock must meet:
@@ -647,15 +678,18 @@ Scan
 Full scan, with 16 chains of 925 flops (926 in chains 7 and 15), each from
 ``scan_in[k]`` to ``scan_out[k]`` on the north edge. ``scan_en`` selects the
 scan input of every functional flop and is the test enable of every clock
-gate, so all
-clocks run while it is high. It must be low in operation, where the top holds
-it by case analysis, and may change only with the clock stopped or in shift
-at 200 MHz or slower, where it is timed to 40% of the period. Each chain
-inverts once per flop. ``fde_chains.tsv`` beside the hand-off netlist gives
-each chain's ports, length, first and last flop and inversion count (see
-Views). The 63 spare flops, one in each spare cluster, are outside the
-chains: their scan inputs, scan enables and clocks are tied low. The top's test coverage counts them as
-untestable until a change in metal alone stitches one into a chain.
+gate, so all clocks run while it is high. It must be low in operation, where
+the top holds it by case analysis, and may change only with the clock stopped
+or in shift at 200 MHz or slower. In shift the block times it from the pin to
+every scan flop and clock gate, with 40% of the period as its input budget, at
+the three corners. Its buffer tree reaches the last of them 2.32 ns after the
+pin at SS, which leaves 541 ps of setup slack at 200 MHz. Each chain inverts
+once per flop. ``fde_chains.tsv`` beside the hand-off netlist gives each
+chain's ports, length, first and last flop and inversion count (see Views).
+The 63 spare flops, one in each spare cluster, are outside the chains: their
+scan inputs, scan enables and clocks are tied low. The top's test coverage
+counts them as untestable until a change in metal alone stitches one into a
+chain.
 
 Views
 -----

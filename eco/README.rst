@@ -86,9 +86,9 @@ chain table, runs the reset check of the patched copy and makes its selftest
 (the new register's reset taken out must fail it), and writes and checks the
 views of the changed layout. The bench and the mutants describe the released
 function and are not run on the change. Its record is the Metal-only change
-record in ``runs/``; on release 1.6 the stage's own check stopped the proof
+record in ``runs/``: on release 1.6 the stage's own check stopped the proof
 change after routing (setup -1.3 ps on three untouched paths, where sign-off
-read +12.8 ps), so ``make metal-eco`` fails there and stands open.
+read +12.8 ps), and on release 1.7 every step passed.
 
 Start layout
 ------------

@@ -157,7 +157,9 @@ $(FINAL_BASE).odb: $(FLOW_BUILD)/final/inputs.md5
 	$(call flow_env,final) \
 	    $(PNR) $(FLOW_DIR)/final.tcl > $(FLOW_BUILD)/final/final.log 2>&1 \
 	    || { tail -n 40 $(FLOW_BUILD)/final/final.log ; exit 1 ; }
-$(FINAL_BASE).def $(FINAL_BASE).v: $(FINAL_BASE).odb
+
+# an empty recipe, so that make reads the dates that the final stage gave them
+$(FINAL_BASE).def $(FINAL_BASE).v: $(FINAL_BASE).odb ;
 
 # the srams of the kit have no layout, so their cells stay empty
 $(FINAL_BASE).gds: $(FINAL_BASE).def $(FLOW_DIR)/merge_gds.py

@@ -63,6 +63,8 @@ proc read_constraints {file} {
     rename ::sta::scenes ::sta::session_scenes
     proc ::sta::scenes {} { list [::sta::find_scene ff] }
     set failed [catch {
+        # a mode's SDC is read over the last one, and only func holds scan_en
+        unset_case_analysis [get_ports scan_en]
         read_sdc $file
         set clock [get_name [lindex [all_clocks] 0]]
         set reference [get_full_name [lindex [at_mean_arrival $clock] end]]

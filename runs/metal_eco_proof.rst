@@ -261,3 +261,30 @@ check on sign-off's extraction. Of the project's checks of the change, scan
 on the changed netlist passed (16 chains, 1,294 shifts) and reset-x on the
 patched RTL passed; the views check needs the stage's database, which the
 stopped stage does not keep, and was not run.
+
+Release 1.7
+-----------
+
+The same two patches were applied to the release 1.7 layout (final DEF
+7031bcce). ``make metal-eco`` made the same choices as on release 1.6 (one
+added register on ``spare_29_dff_0``, 25 spare gates, 13 pins tied, the leaf
+``clknet_leaf_87_clk``, 71 nets routed again) and passed its own check after
+the route::
+
+    routed: after setup_wns_ps 4.7 setup_tns_ps 0.0 setup_failing 0 hold_wns_ps 8.8 hold_tns_ps 0.0 hold_failing 0 hold_under_margin 0 slew_failing 0 capacitance_failing 0 fanout_failing 0
+
+The start read +8.1 ps. The worst path after the route is
+``u_phase_diff.delta[7]`` to ``u_sincos.quarter_cos[9]``, again beside a net
+routed anew, but it keeps 4.7 ps. The changed DEF has md5 9faada6a. ``make metal-eco-signoff``
+printed::
+
+    SIGNOFF PARTIAL metal_eco (not signed off): 21 passed; not run: design, bench, coverage, mutants, gatesim, antenna, power, ir, rebuilt, levels, goals, faults, record
+
+with setup +12.9 ps, hold +8.3 ps, no cell added, removed, moved or resized
+against the start and no change to the base layers, ports, pins, outline or
+M8 to M9. ``make metal-eco-checks`` ended ``4 passed, 0 failed``: scan on the
+changed netlist, reset-x on the patched RTL and its selftest, and the views
+of the changed layout (every port arc within 1.56 ps). The change in metal
+alone is thus proved on release 1.7. The stage still routes every touched
+net again whole, which is what stopped it on release 1.6, so another change
+or layout can meet the same stop.

@@ -6,45 +6,37 @@ dual-polarized E-band carrier: a 2x2 matrix of complex taps per bin, adapted by
 block LMS, with cross-polar cancellation that follows the phase difference of
 the two polarizations' carrier loops, and 1024-QAM decision-directed carrier
 recovery of each polarization. It is one flat ASAP7 macro, `fde`, clocked at
-1.5 GHz, with ten SRAMs. Release 1.6 restores the tree builder's own clock
-tree, with the settings of release 1.4, in the flow of release 1.5 (the
-release 1.4 floorplan, output buffers and spare clusters placed by the flow,
-the eco stage in sign-off's frame), mends the fixed spares' effect on the
-builder, meets the SRAM inputs' hold with the hold repair instead of lead
-leaves, and sizes the tree's cells on the routed wires. Release 1.6 is commit
-b6da371 and is **signed off**: from a new checkout `make signoff` rebuilt it,
-checked the floorplan against release 1.4 by its md5, and the whole sign-off
-ended `SIGNOFF PASS` (30 passed, with the power goal, the frozen check and
-the record judged), as did `--release`
-([runs/release_1_6.rst](runs/release_1_6.rst)). Its clock tree misses
-three of release 1.4's clock figures and the port-register spread by 0.3 ps
-after three attempts, which stand open below. The change in metal alone,
-made again on the new layout, stopped on the stage's own check, though its
-sign-off on its own configuration passed
-([runs/metal_eco_proof.rst](runs/metal_eco_proof.rst)). Figures that rest on
-the typical-only SRAM views (timing of paths through the SRAMs, power and
-static drop) are estimates.
+1.5 GHz, with ten SRAMs. Release 1.7 is the layout of release 1.6 (the tree
+builder's clock tree on the release 1.4 floorplan) with `scan_en` timed in
+scan shift, which three hold buffers on its path to two scan flops meet. Its
+whole sign-off ended `SIGNOFF PASS` (29 passed, with the power goal and the
+frozen check judged; [runs/release_1_7.rst](runs/release_1_7.rst)). Its clock
+tree misses three of release 1.4's clock figures and the port-register spread
+by 0.2 ps after three attempts, which stand open below. The change in metal
+alone is proved on it ([runs/metal_eco_proof.rst](runs/metal_eco_proof.rst)). Figures
+that rest on the typical-only SRAM views (timing of paths through the SRAMs,
+power and static drop) are estimates.
 
 ![routed layout](runs/fde_routed.png) ![clock tree: the nets above the leaves in yellow](runs/fde_clock_tree.png)
 
 Targets and results
 -------------------
 
-All figures come from the whole sign-off of the release 1.6 layout and the
-project's own checks of release 1.6, commit b6da371 (the sign-off run that
-recorded `runs/signoff.csv`, final DEF md5 db1734cd, which `make signoff`
-from a new checkout rebuilt byte for byte, [runs/release_1_6.rst](runs/release_1_6.rst));
-earlier releases' are in their own records. The pictures are drawn from that
-layout's final DEF: the routed layout, and the clock tree with the nets above
-the leaves highlighted over the dim rest of the tree.
+All figures come from the whole sign-off of the release 1.7 layout and the
+project's own checks of release 1.7 (the sign-off run that recorded
+`runs/signoff.csv`, final DEF md5 7031bcce,
+[runs/release_1_7.rst](runs/release_1_7.rst)); earlier releases' are in their
+own records. The pictures are drawn from that layout's final DEF: the routed
+layout, and the clock tree with the nets above the leaves highlighted over the
+dim rest of the tree.
 
 | target | limit | measured | checked by |
 |---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 667 ps | setup slack +12.9 ps (func, SS), hold +8.1 ps (FF) | sign-off slack |
-| hold kept for the top | 5.5 ps at FF at every end | +8.1 ps | sign-off slack |
-| scan shift | 5 ns | setup +2,284 ps, hold +8.1 ps | sign-off slack |
+| clock at SS, 0.63 V, 100 C | 667 ps | setup slack +13.0 ps (func, SS), hold +8.3 ps (FF) | sign-off slack |
+| hold kept for the top | 5.5 ps at FF at every end | +8.3 ps | sign-off slack |
+| scan shift | 5 ns, `scan_en` with 40% of the period | setup +541 ps (`scan_en` to the last scan flop, SS), hold +8.3 ps (FF), +13.2 ps on `scan_en` (TT) | sign-off slack |
 | uncertainty, derates | 20 ps setup, 8 ps hold, 5% OCV, 10% on SRAMs | as stated in the SDC of each mode | sign-off sdc |
-| I/O budgets | 40% transform streams, 50% `sym_` | as stated, from the mean clock arrival (270.6 ps at SS; release 1.5: 263.5, 1.4: 250.5); port registers within 7.0 ps of it | sign-off sdc, clocks |
+| I/O budgets | 40% transform streams, 50% `sym_` | as stated, from the mean clock arrival (270.6 ps at SS; release 1.5: 263.5, 1.4: 250.5); the 521 port registers within 7.0 ps of it, and in shift, where `scan_en` reaches every register, all within 16.6 ps | sign-off sdc, clocks |
 | throughput | 128 cycles a block | 128 | bench, `cycles_per_block` |
 | carrier loop | at most 13 cycles | 10 (RTL and final netlist) | bench, `make check-latency` |
 | sample to error | at most 10 cycles | 9 (RTL and final netlist) | bench, `make check-latency` |
@@ -56,34 +48,34 @@ the leaves highlighted over the dim rest of the tree.
 | leakage at SS | at most 2.23 mW (release 1.2: 25% below release 1.1's 2.97) | 2.19 mW, and 1.37 mW at FF (estimates) | `checks/leakage.py` on the final report |
 | SLVT share | at most 32% of cells | 7.9% | `checks/vt_share.py` |
 | lane register fanout | at most 24 | 21 | `checks/fanout.py` |
-| cells | about 82,000 placed | 82,139 placed with 882 spares, 76,194 synthesized | sign-off placement, size |
+| cells | about 82,000 placed | 82,142 placed with 882 spares, 76,194 synthesized (at most 123,000 allowed) | sign-off placement, size |
 | spare cells | each kind within 20 um of every cell, about 1% of the cells, LVT, outside the chains | 63 clusters, 882 spares (1.07%), worst 19.9 um, all LVT, placed before the tree as fixed cells | `make spare-check` |
 | frozen floorplan | outline, pins, pin order and M8 to M9 grid of release 1.4 | kept; the pdn stage's DEF equals release 1.4's by md5 | sign-off frozen, own check `release-1.4` |
-| clock tree (release 1.4's figures as bars) | skew over the registers at most 21.5 ps, sign-off's skew between joined registers at most 18.8 ps, port-register spread at most 11.2 ps, at most 1,570 hold buffers before the eco stage | 24.9 ps, 22.9 ps, 11.5 ps, 1,871 (and 191 from the eco stage); open after three attempts. Insertion stays where the SRAM clocks put it (release 1.5 aims closed by the specification's derivation) | `make clock-check`, sign-off clocks |
-| change in metal alone | base layers kept, equal to the patched RTL, timing, DRC and LVS | the release 1.4 patch made again: one spare flop and 25 spare gates placed and routed; the stage's own check stopped it with setup -1.3 ps at three ends that it does not touch, while its sign-off on its own configuration passed 21 checks on the DEF written before the stop (setup +12.8 ps, hold +8.2 ps); scan and reset checks passed, views not run; open | `make metal-eco`, `make metal-eco-signoff`, `make metal-eco-checks` |
+| clock tree (release 1.4's figures as bars) | skew over the registers at most 21.5 ps, sign-off's skew between joined registers at most 18.8 ps, port-register spread at most 11.2 ps, at most 1,570 hold buffers before the eco stage | 24.9 ps, 22.9 ps, 11.4 ps, 1,871 (and 194 from the eco stage); open after three attempts. Insertion stays where the SRAM clocks put it (release 1.5 aims closed by the specification's derivation) | `make clock-check`, sign-off clocks |
+| change in metal alone | base layers kept, equal to the patched RTL, timing, DRC and LVS | the release 1.4 patch made again on release 1.7: one spare flop and 25 spare gates placed and routed, nothing else moved; the stage's own check passed (setup +4.7 ps), its sign-off on its own configuration passed 21 checks (setup +12.9 ps, hold +8.3 ps), and its scan, reset and views checks passed | `make metal-eco`, `make metal-eco-signoff`, `make metal-eco-checks` |
 | scan | full scan, 16 chains | 16 chains of 925 or 926 flops, shifted through | `make check-scan` |
 | hand-off views | Liberty at SS and FF, LEF, netlist, SPEF, SDC, GDS, spare and clock-leaf tables | every port arc of the models within 1.56 ps of the block, 5 ps allowed | `make views-check` |
 | DRC, LVS, routing | clean | 0 markers beyond the stock rules, LVS and routing clean | sign-off drc, lvs, routing |
 
-Closed: every target above at sign-off, except the clock tree's bars and the
-change in metal alone.
+Closed: every target above at sign-off, except the clock tree's bars.
 Coverage by the design's own bench is 100.0% of lines and 99.8% of branches,
 and the mutants are caught 29 of 30 over all modules and 19 of 20 in control
 logic (18 of 20 at the release bars, which count the design's own bench
-alone). Release 1.6 kept the outline, ports, pins, pin order and M8 to M9
-grid of release 1.4, as sign-off's frozen check judged, and placed, built the
-clock tree and routed again ([runs/clock_tree_1_6.rst](runs/clock_tree_1_6.rst)).
-The sticky refusal flag of `eco/proof/` was built again from one spare flop
+alone). Release 1.7 keeps the outline, ports, pins, pin order and M8 to M9
+grid of release 1.4, as sign-off's frozen check judged, and the placement and
+clock tree of release 1.6 ([runs/clock_tree_1_6.rst](runs/clock_tree_1_6.rst)).
+The sticky refusal flag of `eco/proof/` was built on it from one spare flop
 and spare gates with every base layer kept, and its own sign-off judged it
 ([runs/metal_eco_proof.rst](runs/metal_eco_proof.rst)); that change stands
-only as a patch in `eco/proof/`.
+only as a patch in `eco/proof/`, which `make metal-eco` applies to the
+current layout outside the build and CI.
 
 Open and weak points:
 
 - The clock tree misses release 1.4's figures after three attempts (row
   above, and `clock` in [tb/pending](tb/pending)): skew over the registers
   24.9 ps against 21.5, sign-off's skew between joined registers 22.9
-  ps against 18.8, the port registers' spread 11.5 ps against 11.2, and
+  ps against 18.8, the port registers' spread 11.4 ps against 11.2, and
   1,871 hold buffers before the eco stage against 1,570. On this
   placement the builder's tree has one level more on some paths than on
   release 1.4's and reaches the registers about 19 ps later; the hold buffers
@@ -92,7 +84,7 @@ Open and weak points:
   skew is set by single registers at the ends of leaves. Sizing the tree on
   a global route's wires at the tree stage changed nothing on the routed
   layout; sizing it on the extracted wires in the eco stage brought the port
-  registers from 19.9 to 11.5 ps ([runs/clock_tree_1_6.rst](runs/clock_tree_1_6.rst)).
+  registers from 19.9 to 11.5 ps on release 1.6 ([runs/clock_tree_1_6.rst](runs/clock_tree_1_6.rst)).
 - The fixed spares turned the builder's judgement of room: it built 1,076
   buffers with them and 689 without. The tree stage now hands the builder
   the spares as placed cells and puts them back, fixed, before legalizing.
@@ -100,21 +92,18 @@ Open and weak points:
   enough), so a later change of placement can turn it again; the buffer
   count in the tree stage's log shows it.
 - The eco stage's sizing of the tree (290 cells) makes its repair resize
-  1,164 cells and route 4,241 nets again, where it added 169 cells and routed
+  1,164 cells and route 4,245 nets again, where it added 169 cells and routed
   350 nets without it; the stage's own check after the route read setup +8.0
   ps and hold +8.8 ps, under the 10 ps that it aims at for hold.
-- `make metal-eco` stops on the release 1.6 layout: the stage routes every
-  net that the change touches again, whole (the scan-enable and reset nets
-  among them), and by its own extraction one of those nets now runs beside
-  the output of `u_phase_diff.delta[6]`, whose wire capacitance rose from
-  4.14 to 5.36 fF, so three of its paths fell from +8.1 to -1.3 ps of setup.
-  Sign-off's extraction reads those paths above +12.8 ps, and the change's
-  own sign-off passed 21 checks on the DEF written before the stop; the
-  stage's check is kept, so the change in metal alone stays open on this
-  release ([runs/metal_eco_proof.rst](runs/metal_eco_proof.rst)).
-- The mean clock arrival at the port registers moved 7.1 ps later at SS
-  than release 1.5 (270.6 ps), so the modem top must balance its tree again
-  and take the port timing from the release 1.6 views
+- `make metal-eco` routes every net that a change touches again, whole (the
+  scan-enable and reset nets among them). On release 1.6 one such net came to
+  run beside the output of `u_phase_diff.delta[6]`, and the stage's own check
+  stopped it with setup -1.3 ps; on release 1.7 the worst path after the
+  route keeps +4.7 ps. Another change or layout can meet the same stop
+  ([runs/metal_eco_proof.rst](runs/metal_eco_proof.rst)).
+- The mean clock arrival at the port registers lies 7.1 ps later at SS
+  than at release 1.5 (270.6 ps), so a modem top balanced to release 1.5 must
+  balance its tree again and take the port timing from the release 1.7 views
   ([doc/integration.rst](doc/integration.rst), Release 1.6).
 - The eco stage's hold margin is 8.0 ps, not under 7.0: the 5.5 ps kept for
   the top and 2.5 ps for the stage's extraction, which read ends up to 2.45
@@ -122,8 +111,12 @@ Open and weak points:
   The register that the port budgets count from is nearly a random draw
   among the 500 within 0.1 ps of the mean, and a change in metal alone moved
   the ports' hold by 1.0 ps that way.
-- The power goal is met by 0.43 mW. Hold buffers stand at 2,062
+- The power goal is met by 0.43 mW. Hold buffers stand at 2,065
   (release 1.4: 1,570, 1.5: 2,618).
+- The `scan_en` tree is built by the repair for the slew and load limits, not
+  for delay: its longest path is a string of 23 cells, 2.32 ns at SS, which
+  leaves 541 ps of setup slack at the 200 MHz shift clock and would not serve
+  a shift clock much above 240 MHz.
 - Setup at SS has about 10 ps of slack, since threshold recovery moves every
   cell with more than 10 ps to spare to a slower threshold, so a fix in metal
   alone must find its time on each path it lengthens.
@@ -161,18 +154,19 @@ Releases
 | 1.4 | f8bdafb | spare cells for changes in metal alone, and a metal-only change proved on one fix; no change of function | release 1.3 with 62 spare clusters in place of fill, placement, clock tree and grid kept, final DEF md5 de0463d5 | `make signoff`, `--release` and `.ci/run` from new checkouts ([runs/release_1_4.rst](runs/release_1_4.rst)) |
 | 1.5 | d771659 | a register clock tree designed from the floorplan; output buffers and spares placed by the flow; the eco stage's port budgets in sign-off's frame; no change of function | placed and routed again on the release 1.4 floorplan (md5 070e4afd), final DEF md5 c2fe4468 | `make signoff`, `--release` and `.ci/run` from new checkouts ([runs/release_1_5.rst](runs/release_1_5.rst)) |
 | 1.6 | b6da371 | the tree builder's own clock tree restored in the release 1.5 flow, the fixed spares' effect on it mended, the SRAM inputs' hold met by the hold repair, the tree's cells sized on the routed wires; no change of function | placed and routed again on the release 1.4 floorplan (md5 070e4afd), final DEF md5 db1734cd | `make signoff`, `--release` and `.ci/run` from new checkouts ([runs/release_1_6.rst](runs/release_1_6.rst)) |
+| 1.7 | this commit | `scan_en` timed in scan shift, the planned size of 82,000 cells in the limits; no change of function | release 1.6 through the eco stage, which added three hold buffers on `scan_en`, final DEF md5 7031bcce | whole sign-off in the working tree ([runs/release_1_7.rst](runs/release_1_7.rst)) |
 
-Release 1.6 changes neither the function nor the RTL, the bench or the test
-cases (`git diff f8bdafb -- rtl tb tests/cases` shows only the pending
-list). The flow runs synthesis and the floorplan stages of release 1.4
-unchanged, checks the floorplan against release 1.4 by its md5
-(`release/1_4.md5`), and then places, builds the tree builder's clock tree
-and routes again, with the output buffers and the spare clusters placed by
-the flow as in release 1.5. The frozen check keeps the outline, pins and
-upper grid of release 1.4 ([release/README.rst](release/README.rst)). The
-modem top takes the new views as a clock change. Releases 1.4 and 1.5 stay
-buildable at their own commits, and `make release-start` still rebuilds
-releases 1.0 and 1.1 from the current files.
+Release 1.7 changes neither the function nor the RTL, the bench or the test
+cases (`git diff b6da371 -- rtl tb tests/cases` shows only the pending
+list). The flow runs every stage of release 1.6 unchanged up to the eco
+stage, which now reads the shift constraints without the case analysis on
+`scan_en` and adds three hold buffers; the frozen check keeps the outline,
+pins and upper grid of release 1.4 ([release/README.rst](release/README.rst)).
+The modem top takes the new netlist, GDS, SPEF and timing models, in which
+the hold arc of `scan_en` changed; the clock tree, LEF and port budgets are
+those of release 1.6. Releases 1.4 to 1.6 stay buildable at their
+own commits, and `make release-start` still rebuilds releases 1.0 and 1.1
+from the current files.
 
 Documents
 ---------
@@ -219,7 +213,6 @@ each one runs. `build/` holds every result and can be a link to a larger disk.
 | `python3 model/closed_loop.py --study` | closed-loop study of the model (outside CI, about 4 minutes) |
 
 A miss of a limit stands in [tb/pending](tb/pending), one row with its
-figure, and the own checks report it as open. The list holds two rows: the
-clock tree's bars (`clock`), and the change in metal alone, which `make
-metal-eco` stops on (`metal-eco`); every other own check passes, and
-sign-off has nothing pending.
+figure, and the own checks report it as open. The list holds one row, the
+clock tree's bars (`clock`); every other own check passes, and sign-off has
+nothing pending.
