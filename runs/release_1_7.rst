@@ -1,7 +1,7 @@
 Release 1.7
 ===========
 
-Release 1.7 of ``fde`` times ``scan_en`` in mode shift and takes the planned
+Release 1.7 of ``fde`` is commit ded1f7c. It times ``scan_en`` in mode shift and takes the planned
 size of 82,000 cells into the limits. The function, the RTL, the bench and
 the test cases are those of release 1.6. The layout is release 1.6 through
 the eco stage, which added three hold buffers on ``scan_en``.
@@ -54,7 +54,7 @@ Sign-off
 --------
 
 The whole sign-off of the release 1.7 layout with ``--record``, which wrote
-``runs/signoff.csv``, ended in 11 min 40 s::
+``runs/signoff.csv``, ended in 11 min 27 s::
 
     SIGNOFF PASS fde: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
@@ -104,5 +104,16 @@ passed ``make metal-eco``, its sign-off and its checks on this layout
      - 126.3 and 279.1 ps, 76.5 and 173.7 ps
      - the same
 
-Not run on this layout: the release bars (``--release``), ``.ci/run`` and
-``make signoff`` from a new checkout.
+From new checkouts of ded1f7c, run side by side with eight threads each:
+
+- ``make signoff`` rebuilt the final DEF and netlist byte for byte (7031bcce,
+  c612ce46) and ended ``SIGNOFF PASS fde: 30 passed`` (``lock``, frozen
+  against the release 1.4 floorplan, the power goal and the record judged),
+  then the own checks ``20 passed, 0 failed, 1 open and listed (clock)``, in
+  32 min 22 s;
+- ``.ci/run`` with an empty home ended ``22 passed, 0 failed, 1 open and
+  listed (clock)`` in 30 min 13 s;
+- ``signoff run signoff/fde.toml --release`` on the first checkout's build
+  ended ``SIGNOFF PASS fde: 30 passed`` in 12 min 56 s;
+- ``make release-start`` there matched releases 1.0 and 1.1 by their md5s
+  (4 min 37 s).

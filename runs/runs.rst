@@ -297,8 +297,8 @@ estimates.
      - 0
      - 12,246 cells, 3,036 macros
    * - `release 1.7 <release_1_7.rst>`_, ``scan_en`` timed in shift
-     - working tree on the release 1.6 layout
-     - GDS, whole sign-off, own checks, views, metal-only change
+     - ded1f7c, new checkout
+     - GDS, whole sign-off with the release 1.4 floorplan, release bars, own checks, CI, metal-only change
      - +13.0
      - 0
      - +8.3

@@ -7,15 +7,18 @@ block LMS, with cross-polar cancellation that follows the phase difference of
 the two polarizations' carrier loops, and 1024-QAM decision-directed carrier
 recovery of each polarization. It is one flat ASAP7 macro, `fde`, clocked at
 1.5 GHz, with ten SRAMs. Release 1.7 is the layout of release 1.6 (the tree
-builder's clock tree on the release 1.4 floorplan) with `scan_en` timed in
-scan shift, which three hold buffers on its path to two scan flops meet. Its
-whole sign-off ended `SIGNOFF PASS` (29 passed, with the power goal and the
-frozen check judged; [runs/release_1_7.rst](runs/release_1_7.rst)). Its clock
-tree misses three of release 1.4's clock figures and the port-register spread
-by 0.2 ps after three attempts, which stand open below. The change in metal
-alone is proved on it ([runs/metal_eco_proof.rst](runs/metal_eco_proof.rst)). Figures
-that rest on the typical-only SRAM views (timing of paths through the SRAMs,
-power and static drop) are estimates.
+builder's clock tree on the release 1.4 floorplan) with `scan_en` timed in scan
+shift, which three hold buffers on its path to two scan flops meet. Release 1.7
+is commit ded1f7c and is **signed off**: from a new checkout `make signoff`
+rebuilt it, checked the floorplan against release 1.4 by its md5, and the whole
+sign-off ended `SIGNOFF PASS` (30 passed, with the power goal, the frozen check
+and the record judged), as did `--release`
+([runs/release_1_7.rst](runs/release_1_7.rst)). Its clock tree misses three of
+release 1.4's clock figures and the port-register spread by 0.2 ps after three
+attempts, which stand open below. The change in metal alone is proved on it
+([runs/metal_eco_proof.rst](runs/metal_eco_proof.rst)). Figures that rest on
+the typical-only SRAM views (timing of paths through the SRAMs, power and
+static drop) are estimates.
 
 ![routed layout](runs/fde_routed.png) ![clock tree: the nets above the leaves in yellow](runs/fde_clock_tree.png)
 
@@ -23,8 +26,9 @@ Targets and results
 -------------------
 
 All figures come from the whole sign-off of the release 1.7 layout and the
-project's own checks of release 1.7 (the sign-off run that recorded
-`runs/signoff.csv`, final DEF md5 7031bcce,
+project's own checks of release 1.7, commit ded1f7c (the sign-off run that
+recorded `runs/signoff.csv`, final DEF md5 7031bcce, which `make signoff` from
+a new checkout rebuilt byte for byte,
 [runs/release_1_7.rst](runs/release_1_7.rst)); earlier releases' are in their
 own records. The pictures are drawn from that layout's final DEF: the routed
 layout, and the clock tree with the nets above the leaves highlighted over the
@@ -130,7 +134,7 @@ Open and weak points:
   takes. Control mutant 92 (`tapu_rd_en` stuck at 1) is caught only by the
   extra bench that counts the macros' clock pulses, which the release bars
   leave out. The traces are in [runs/mutant_tests.rst](runs/mutant_tests.rst).
-- `.ci/run` takes about 35 minutes alone and 48 beside `make signoff`, against its aim of 30 minutes.
+- `.ci/run` took 30 min 13 s beside `make signoff`, 13 s over its aim of 30 minutes.
 - The static drop leaves the modem top 0.6% of the 3%. The worst points are
   the two error-buffer SRAMs. The feed cannot be thinned: at twice the line
   pitch the drop passes 3% ([runs/power_feed.rst](runs/power_feed.rst)).
@@ -154,7 +158,7 @@ Releases
 | 1.4 | f8bdafb | spare cells for changes in metal alone, and a metal-only change proved on one fix; no change of function | release 1.3 with 62 spare clusters in place of fill, placement, clock tree and grid kept, final DEF md5 de0463d5 | `make signoff`, `--release` and `.ci/run` from new checkouts ([runs/release_1_4.rst](runs/release_1_4.rst)) |
 | 1.5 | d771659 | a register clock tree designed from the floorplan; output buffers and spares placed by the flow; the eco stage's port budgets in sign-off's frame; no change of function | placed and routed again on the release 1.4 floorplan (md5 070e4afd), final DEF md5 c2fe4468 | `make signoff`, `--release` and `.ci/run` from new checkouts ([runs/release_1_5.rst](runs/release_1_5.rst)) |
 | 1.6 | b6da371 | the tree builder's own clock tree restored in the release 1.5 flow, the fixed spares' effect on it mended, the SRAM inputs' hold met by the hold repair, the tree's cells sized on the routed wires; no change of function | placed and routed again on the release 1.4 floorplan (md5 070e4afd), final DEF md5 db1734cd | `make signoff`, `--release` and `.ci/run` from new checkouts ([runs/release_1_6.rst](runs/release_1_6.rst)) |
-| 1.7 | this commit | `scan_en` timed in scan shift, the planned size of 82,000 cells in the limits; no change of function | release 1.6 through the eco stage, which added three hold buffers on `scan_en`, final DEF md5 7031bcce | whole sign-off in the working tree ([runs/release_1_7.rst](runs/release_1_7.rst)) |
+| 1.7 | ded1f7c | `scan_en` timed in scan shift, the planned size of 82,000 cells in the limits; no change of function | release 1.6 through the eco stage, which added three hold buffers on `scan_en`, final DEF md5 7031bcce | `make signoff`, `--release` and `.ci/run` from new checkouts ([runs/release_1_7.rst](runs/release_1_7.rst)) |
 
 Release 1.7 changes neither the function nor the RTL, the bench or the test
 cases (`git diff b6da371 -- rtl tb tests/cases` shows only the pending
