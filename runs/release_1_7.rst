@@ -1,10 +1,11 @@
 Release 1.7
 ===========
 
-Release 1.7 of ``fde`` is commit ded1f7c. It times ``scan_en`` in mode shift and takes the planned
-size of 82,000 cells into the limits. The function, the RTL, the bench and
-the test cases are those of release 1.6. The layout is release 1.6 through
-the eco stage, which added three hold buffers on ``scan_en``.
+Release 1.7 of ``fde`` is commit ded1f7c. It times ``scan_en`` in mode shift
+and takes the planned size of 82,000 cells into the limits. The function, the
+RTL, the bench and the test cases are those of release 1.6. The layout is
+release 1.6 through the eco stage, which added three hold buffers on
+``scan_en``.
 
 scan_en in shift
 ----------------
@@ -19,7 +20,7 @@ slack check on the release 1.6 layout with those constraints
     FAIL  slack        33 of 36 items passed, 153 s
       fail hold/shift/SS: -0.049902 ns (at least 0), scan_en to u_cr_x.rows_q[32]$_DFF_P_/SE; 2 of 45336 endpoints miss, by 0.09972 ns in all
       fail hold/shift/TT: -0.037978 ns (at least 0), scan_en to u_cr_x.rows_q[32]$_DFF_P_/SE; 2 of 45336 endpoints miss, by 0.07586 ns in all
-      fail hold/shift/FF: -0.028567 ns (at least 0), scan_en to u_cr_x.rows_q[32]$_DFF_P_/SE; 2 of 45336 endpoints miss, by 0.07586 ns in all
+      fail hold/shift/FF: -0.028567 ns (at least 0), scan_en to u_cr_x.rows_q[32]$_DFF_P_/SE; 2 of 45336 endpoints miss, by 0.05704 ns in all
 
 The two SE pins of ``u_cr_x.rows_q[32]`` and ``rows_q[33]`` hang on the
 ``scan_en`` pin's own net, beside the first cell of its tree. At FF their
