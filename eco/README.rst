@@ -28,8 +28,9 @@ again.
        (``release_1_0.md5``)
    * - 1.1
      - ``001_stale_wait.patch``
-     - a waiting error block is stale at age 4 counted from its admission,
-       whether or not its word 0 is held (Tap update rules, rule 2)
+     - a waiting error block of input block ``n`` is stale in slot 0 of
+       block ``n + 4``, whether or not its word 0 is held (Tap update rules,
+       rule 2)
 
 Changes in metal alone
 ----------------------

@@ -730,7 +730,7 @@ module fde_tb;
     while (td_queue.size() > 0 || td_presenting) @(monitor_done);
   endtask
 
-  // samples stay clear of a gain change, which reaches samples in flight at no fixed point
+  // gain change with no sample in the loop
   task automatic change_gain(int kp, int ki);
     bit was_auto;
     was_auto = td_auto;
