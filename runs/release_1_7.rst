@@ -118,3 +118,20 @@ From new checkouts of ded1f7c, run side by side with eight threads each:
   ended ``SIGNOFF PASS fde: 30 passed`` in 12 min 56 s;
 - ``make release-start`` there matched releases 1.0 and 1.1 by their md5s
   (4 min 37 s).
+
+Documents after the release
+---------------------------
+
+Commit 46d7231 changed a comment of the testbench (the one above
+``change_gain``, now equal to the locked bench) and the release 1.1 row of
+the ECO guide, and regenerated ``release/1_1.patch``, which holds the guide.
+On the existing build of the release 1.7 layout, with eight threads:
+
+- ``make signoff`` reran no flow stage and ended ``SIGNOFF PASS fde: 30
+  passed`` (``lock`` 3 of 3, ``gatesim`` 24 of 24), then the own checks ``20
+  passed, 0 failed, 1 open and listed (clock)``, in 16 min 44 s;
+- ``make release-start`` rebuilt releases 1.0 and 1.1 from the regenerated
+  patch, and both final DEFs matched their md5s (4 min 10 s).
+
+Not run on 46d7231: a new checkout, ``.ci/run`` and ``--release``; the
+layout, constraints and flow are those of ded1f7c.

@@ -305,3 +305,12 @@ estimates.
      - 0
      - 0
      - 12,246 cells, 3,036 macros
+   * - `documents after release 1.7 <release_1_7.rst>`_, bench comment and ECO guide
+     - 46d7231, existing build
+     - whole sign-off (no flow stage rerun), own checks, release start
+     - +13.0
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 12,246 cells, 3,036 macros
